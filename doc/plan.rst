@@ -1,0 +1,514 @@
+vpc_slice design plan
+=====================
+
+``vpc_slice`` is the vectoring precoder for one 256-tone band of a four-line
+G.fast distribution-point chip. Eight slices cover the 106 MHz profile. For
+every tone the slice multiplies the four lines' transmit symbols by a 4x4
+complex precoder matrix and sends the precoded tone vector to the IFFTs.
+
+Full matrices are stored only at anchor tones, spaced every S = 4, 8 or 16
+tones. The matrix of every other tone is interpolated element by element from
+two anchors (linear) or four (cubic), with weights from a programmable table.
+The block runs at 137.5 MHz in IHP SG13G2 and is hardened flat as one level
+with 12 SRAM macros and about 31,000 standard cells (estimate).
+
+The sizing parameter is ``LANES``. We plan two lanes, which give one tone every
+8 cycles and 2,048 cycles per symbol (14.9 us of the 20.8 us symbol period, or
+2,860 cycles). One lane would halve the rate and suit 128-tone slices. The
+first synthesis counts cells and we keep the lane count nearer 31,000.
+
+What is seen at the ports and registers is specified in Interface of
+vpc_slice, and is not repeated here.
+
+Data formats
+------------
+
+Every value is two's complement. Complex values keep I in the low half of their
+field and Q in the high half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Format
+   * - Symbol
+     - 12-bit I and Q, integer. A tone vector is 96 bits with line l in bits
+       [24l+23:24l]
+   * - Coefficient
+     - 16-bit I and Q, Q1.14
+   * - Element order
+     - Element e = 4r + c, where r is the output line and c the input line
+   * - Anchor word
+     - 64 bits holding elements 2w in bits [31:0] and 2w+1 in bits [63:32], so
+       word w (0 to 7) holds row w div 2, columns 2(w mod 2) and 2(w mod 2)+1
+   * - Weight
+     - 16-bit signed, Q1.14. The table has 16 rows of 4 taps, and row p(16/S)
+       serves phase p = t mod S
+   * - Interpolated coefficient
+     - For I and Q separately, the sum of the tap products w_i a_i, rounded
+       half up to Q1.14 and saturated to 16 bits. Linear mode sums taps 1 and 2
+       only
+   * - Output sample
+     - y_r = sum over c of C[r][c] x_c, with C the interpolated coefficients
+       and full complex products, rounded half up after a right shift of 14
+       and saturated to 16-bit I and Q. The 128-bit vector holds line r in
+       bits [32r+31:32r]
+
+Rounding half up means adding 2^13 and then shifting right arithmetically by
+14. Saturation clamps the result to -32768 and 32767. Both are applied once, at
+the end of each sum, and no intermediate result may wrap. The interpolation sum
+needs 34 bits and the output sum 31 bits.
+
+The reference model in ``model/`` implements these rules bit for bit, and the
+testbench compares against it.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Contents
+   * - Top
+     - ``vpc_slice``
+     - Instances, five clock muxes, test-mode gating of the scan ports
+   * - APB front end
+     - ``vpc_apb``
+     - APB3 slave on ``apb_clk``, four-phase request and acknowledge into the
+       core domain
+   * - Register file
+     - ``vpc_regs``
+     - Control, status, mode, swap, BIST and the 16 x 4 weight table
+   * - Symbol buffer
+     - ``vpc_sym_buf``
+     - Four 256x48 SRAMs as two pairs, written from ``sym_*``, read once per
+       tone
+   * - Anchor store
+     - ``vpc_anchor``
+     - Eight 256x64 SRAMs as four banks of two copies, read capture, copy
+       select, APB access to the shadow copy
+   * - Sequencer
+     - ``vpc_seq``
+     - Tone and word counters, anchor index and phase, bank addresses, symbol
+       boundary and swap
+   * - Interpolator
+     - ``vpc_interp``
+     - One per lane, four-tap complex interpolation, two-stage multipliers
+   * - Multiply-accumulate
+     - ``vpc_cmac``
+     - One per lane, coefficient times symbol, accumulated over the lane's two
+       columns
+   * - Output
+     - ``vpc_out``
+     - Lane sum, rounding, saturation and the ``out_*`` registers
+   * - Pass-through
+     - ``vpc_pass``
+     - Two register stages on the 136-bit neighbour bus
+   * - Memory BIST
+     - ``vpc_mbist``
+     - March C- controller on the macros' BIST ports
+   * - Wrappers
+     - ``vpc_sram_256x64``, ``vpc_sram_256x48``, ``vpc_clock_gate``,
+       ``vpc_clock_mux``, ``vpc_sync``, ``vpc_reset_sync``
+     - One module for each kit macro or special cell
+
+The first pipeline is listed below. Stages may be added where placed timing
+asks for them, since the interface only bounds the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Stage
+     - Work
+     - Placed
+   * - A
+     - Bank address and control registers, one set per macro
+     - In each bank's channel
+   * - R
+     - SRAM read, DOUT straight into the capture register of its own copy
+     - Bank channel, under the DOUT pins
+   * - T
+     - Copy select behind the capture registers, then the transport register
+     - Select in the bank channel, register beside the interpolator
+   * - M1, M2
+     - 16x16 products in two stages, weights fetched by phase one stage ahead
+     - Interpolator
+   * - S
+     - Four-term sum, rounding, saturation
+     - Interpolator
+   * - C1, C2
+     - 16x12 complex product in two stages
+     - Multiply-accumulate
+   * - Q
+     - Accumulation of the lane's two columns, then the sum of the lanes
+     - Multiply-accumulate
+   * - O
+     - Rounding, saturation and the ``out_*`` registers
+     - Output, south edge
+
+The symbol vector is read from its pair once per tone, captured in the pair's
+channel, transported to the centre and held for the eight cycles of the tone.
+When the next symbol is complete the sequencer runs across the boundary without
+a gap, so a sustained stream takes exactly 2,048 cycles a symbol.
+
+Memories and anchor addressing
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_sym_buf``, 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Pairs A and B, each with one macro for lines 0 and 1 and one for lines
+       2 and 3, one tone per address. One pair is filled while the other is
+       read
+   * - ``u_anchor``, 8
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Banks 0 to 3 in copies 0 and 1. The active copy is read by the datapath
+       and the shadow copy by APB and BIST only
+
+Anchor j is stored in bank j mod 4 at word (j div 4) x 8 + w. Anchor j = 0 is
+the band's anchor at tone -S, so segment k = t div S uses anchors k to k+3 as
+taps 0 to 3, and these always lie in four different banks. Bank b therefore
+holds tap (b - k) mod 4, and the weight taps rotate with k mod 4. A band needs
+256/S + 3 anchors (67 at S = 4, 35 at S = 8 and 19 at S = 16), and a copy holds
+128.
+
+In every cycle the sequencer reads word w of the segment's four anchors, one
+word from each bank (256 bits). Lane 0 takes the low coefficient of every bank
+and lane 1 the high one. Both lanes therefore work on the same row, lane 0 on
+columns 0 and 2 and lane 1 on columns 1 and 3. A row takes two cycles and a
+tone eight. In linear mode the multipliers of taps 0 and 3 are held idle.
+
+An APB anchor write carries one element (32 bits) and uses the macro's bit mask
+to write half of the word. After a core reset copy 0 is active. Swap, BIST and
+refusal rules are given in Interface of vpc_slice.
+
+The BIST controller drives the macros' BIST ports with ``A_DLY`` tied to 1. It
+holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and after every
+change of ``A_BIST_EN``, because the macro requires no operation around that
+change. Pattern data is two bits broadcast to all 12 macros, and read data is
+compared in each bank channel, so only address, control and pattern wires run
+along the channels. In test mode the wrappers force ``A_MEN`` and
+``A_BIST_MEN`` low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.2727 ns
+     - Uncertainty 0.22 ns setup, 0.05 ns hold
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 20 ns
+     - Asynchronous to ``core_clk``. Uncertainty 0.6 ns and 0.05 ns
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ``scan_clk[3:0]``
+     - 20 ns
+     - Shift mode only. Uncertainty 0.6 ns and 0.05 ns
+
+Each of the four flop groups has its own clock mux (``vpc_clock_mux``), which
+selects ``core_clk`` or ``scan_clk[g]`` by ``test_mode``. A fifth mux selects
+``apb_clk`` or ``scan_clk[3]`` for the APB flops. The SRAMs take the clock of
+their unit's group, so every sink is on a scan clock while shifting. In
+functional mode the four group trees are balanced as one ``core_clk`` tree, and
+the APB tree is built to the insertion delay of G3.
+
+The stagger cannot be made inside the block. The kit's delay cells are 2.2
+times slower at the slow corner than at the fast one, so a line that gives
+1.0 ns at the fast corner gives 2.2 ns at the slow one, far outside the 1.0 to
+1.5 ns window. The chip's test controller
+therefore drives ``scan_clk[g]`` 1.25 ns after ``scan_clk[g-1]`` from PLL
+phases. The shift SDC gives ``scan_clkg`` the waveform {1.25g, 1.25g+10} and
+models the chip's 0.15 ns tolerance as source latency (0 ns early, 0.15 ns
+late). Clock, reset and scan ports sit together at the north edge beside the
+muxes, with matched routes from ``scan_clk[g]`` to mux g.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer in ``vpc_reset_sync``. In test mode a mux in the same
+module takes the reset straight from its port, because a scanned synchronizer
+flop would otherwise reset the chains while shifting. The pass-through
+registers have no reset. The effect and minimum length of each reset are given
+in the "Clocks and resets" section of Interface of vpc_slice.
+
+There are two sign-off modes.
+
+- ``func`` sets ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis.
+- ``shift`` sets ``test_mode`` = 1 by case analysis. ``scan_en`` is left free
+  with an 8 ns budget on ``scan_clk3``, so that its tree to the flops and clock
+  gates is timed.
+
+Capture uses four aligned clock pulses and is not a sign-off mode. Its hold
+risk is covered by a separate run (see Checks).
+
+In ``shift`` the timer's default relation from an earlier group g to a later
+group h is a setup check 1.25(h-g) ns after launch. That edge is wrong, because
+group h must sample the value of the previous shift cycle. The shift SDC
+therefore carries these exceptions, each with its reason in the file:
+
+- ``set_multicycle_path 2 -setup`` from ``scan_clkg`` to ``scan_clkh`` for
+  every g < h. This moves setup to the next period and leaves the hold check
+  at the capture edge 1.25(h-g) ns after launch, which is the real exposure.
+  The hold multiplier is 0. A hold multicycle of 1 would move the check a whole
+  period back (to -18.75 ns for adjacent groups) and hide exactly the
+  exposure it should show.
+- A hold-only false path at the functional D pins of flops in group h from
+  ``scan_clkg``, g < h. The kit's scan flop times D with no scan-enable
+  condition, so case analysis alone keeps these checks, and they miss hold by
+  about 2 ns at the fast corner. D is not selected while shifting, and the
+  capture hold run covers these pins with aligned clocks.
+- The same hold-only cut at the functional pins of the SRAMs and at the
+  ``GATE`` pins of the clock gates, which are forced off or overridden in test
+  mode.
+- Scan-data pins (``SCD``) and scan-enable pins stay checked in every
+  direction.
+
+Scan groups and chains
+----------------------
+
+The flops are split into four groups by unit, and the first synthesis balances
+them to within 5% of their mean by moving whole register arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Group
+     - Contents
+   * - G0
+     - Lane 0, with its half of the anchor capture and transport registers
+   * - G1
+     - Lane 1, with the other half of the anchor capture and transport
+       registers
+   * - G2
+     - Weight table, sequencer, output and the anchor macros
+   * - G3
+     - Symbol buffer, APB core side, register file, BIST, pass-through and the
+       anchor write registers. The APB flops join G3 for shift through their
+       own mux
+
+- Sixteen chains, whose lengths are within 5% of each other.
+- Every chain starts at ``scan_in`` in G3 and runs through G2 and G1 to
+  ``scan_out`` in G0. A link never runs from an earlier group to a later one,
+  so no lockup latch is needed.
+- No chain ends on the first stage of a synchronizer.
+- ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so in functional
+  mode they have no timing path and the outputs are constant.
+- Clock gates are ``sg13g2_slgcp_1`` behind ``vpc_clock_gate``, with the test
+  enable (``SCE``) driven by ``scan_en``.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle at 52% starting utilization, about 2,465 x
+1,233 um until the first synthesis fixes the cell area. The macros have all
+their pins on one long edge on Metal2 and block Metal1 to Metal4, so every
+macro faces a channel of logic and no vertical route crosses a macro.
+
+- Anchor banks 0 and 2 are placed at the west edge and banks 1 and 3 at the
+  east edge. Each bank is a sandwich with copy 0 in R0 above an 80 um channel
+  and copy 1 in MX below it. Both copies' pins face the channel, which holds
+  the address, capture and BIST compare logic.
+- The interpolators and multiply-accumulate lanes fill the centre column
+  between the two anchor columns. Each bank's 64 bits run straight along its
+  channel into the centre.
+- Symbol pair A is a sandwich in the NW corner and pair B one in the NE
+  corner, with the pins facing their own channels.
+- The pass-through runs in a logic band between the anchor store and the
+  symbol buffer, from the west edge to the east edge. The bus is routed in
+  this band, not over the SRAMs, so Metal5 over the macros stays with the
+  grid and the bus has repeater rows along its whole length. Stage 1 sits
+  near a third of the width and stage 2 near two thirds.
+- Narrow gaps between macro backs get placement blockages. Channel mouths get
+  soft blockages where global routing shows overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - North
+     - Clocks, resets, APB, symbol input and test, in the span between the two
+       symbol sandwiches
+   * - South
+     - Output, under the centre column
+   * - West
+     - ``pt_in``, in the pass-through band
+   * - East
+     - ``pt_out``, in the pass-through band
+
+Power grid
+----------
+
+- Metal1 followpins on every row.
+- Metal5 straps across every SRAM, to reach its Metal4 ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins, and sparser straps across the logic.
+- TopMetal1 strap pairs over the whole core, tying the Metal5 straps into one
+  mesh.
+- No TopMetal2, which belongs to the chip.
+
+The supply enters at five taps per rail from the chip's TopMetal2 grid. We
+choose the positions from the first IR map and fix them at RTL freeze, and the
+sign-off IR analysis feeds the grid only there. The limit is 2% per rail at
+1.25 times the peak of each mode. The functional peak is the back-to-back
+window of ``test=workload``, which marks it with ``FIGURE peak_from_ns`` and
+``FIGURE peak_to_ns`` once its tables are loaded. Sign-off takes power over that
+window alone and holds the drop to 1.6%. The shift peak (half the flops
+toggling at 50 MHz) is our own analysis.
+
+Sizes and margins
+-----------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The kit's slow-corner Liberty gives 5.15 to 5.30 ns from clock to ``A_DOUT``
+for clock slews up to 0.2 ns and loads up to about 30 fF. With 5% OCV the
+worst case is 5.30 x 1.05 = 5.57 ns. Against 7.2727 - 0.22 = 7.05 ns this
+leaves 1.49 ns, and the scan flop's setup takes about 0.3 ns of it at the slow
+corner. About 1.2 ns remain
+for wire, clock skew and any logic. We therefore place each capture register
+within 100 um of its DOUT pin and capture each copy in its own register, so
+that the copy select moves into the path to stage T.
+
+Pass-through
+~~~~~~~~~~~~
+
+With a 3.3 ns budget at each port, the west pin has 7.2727 - 3.3 = 3.97 ns to
+stage 1, or 3.75 ns after uncertainty. Stages at a third and two thirds of the
+width put about 820 um of wire in each of the three legs. The middle leg has a
+full cycle, and stage 2 again has 3.97 ns to the east pin. The two outer legs
+set the repeater spacing.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro area is 8 x 784.48 x 118.78 + 4 x 596.48 x 118.78 um2 = 1.029 mm2.
+With about 0.55 mm2 of cells (estimate, scan and repair included) the core
+needs (1.029 + 0.55) / 0.52 = 3.04 mm2, which at 2:1 is 2,465 x 1,233 um.
+The anchor columns take 2 x 784.48 = 1,569 um of the width, which leaves
+896 um between them, and about 820 um of it is placeable after the macro
+keep-outs. Six macro rows of 118.78 um and three 80 um channels stack to
+953 um at each side edge, which leaves about 280 um of height for the
+pass-through band and the edge margins. An 80 um channel holds about 190
+tracks on each of Metal3 and Metal5 (0.42 um pitch), against 160 to 225 nets
+at a channel's mouth (estimate).
+
+The cell estimate comes from 24 multipliers (eight of 16x16 in each
+interpolator, four of 16x12 in each multiply-accumulate lane) at about 29,000
+cells, about 5,000 flops and the control. Two lanes come to roughly 39,000
+cells and one lane to 22,000 (estimates). Scan adds 11 to 13% of area, and the
+clock tree and repair 15 to 20%.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+The chip delivers adjacent scan clocks 1.25 +/- 0.15 ns apart at the pins. We
+keep the mean insertion delay of every group within 0.1 ns of the others at
+both corners, which gives 1.25 +/- 0.25 ns, exactly the 1.0 to 1.5 ns window.
+At the nominal port offsets the stagger script therefore requires 1.15 to
+1.35 ns between the means of adjacent groups. Every clock pin of a group
+(flops, clock gates and SRAMs, the APB flops counted in G3) must lie within
+0.4 ns of its group's mean.
+
+IR drop
+~~~~~~~
+
+The functional peak is estimated at 65 mW at the typical corner, of which
+27 mW are anchor reads. At 1.2 V and 1.25 times the peak this is
+65 x 1.25 / 1.2 = 68 mA per rail, or about 14 mA per tap. The limit at that
+load is 2% of 1.2 V = 24 mV. Static drop scales with current, so the same limit
+is 1.6% (19.2 mV) at the peak itself, which is what sign-off measures over the
+marked window. The grid's drop at 14 mA a tap is estimated at under 10 mV.
+Both power figures are estimates until the first IR map.
+
+Figures from runs
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Now
+     - Taken from
+   * - Cell count and ``LANES``
+     - 39,000 at two lanes (estimate)
+     - First synthesis
+   * - Cell area and outline
+     - 0.55 mm2, 2,465 x 1,233 um (estimate)
+     - First synthesis
+   * - Flops per group and chain length
+     - To be filled from the first synthesis
+     - First synthesis with scan
+   * - Tap positions
+     - To be filled at RTL freeze
+     - First IR map
+   * - Shift-mode peak current
+     - To be filled from the first shift IR analysis
+     - Shift IR analysis
+
+Checks
+------
+
+Bench runs compare with the reference model on RTL and on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Shows
+   * - ``test=workload``
+     - Back-to-back symbols, four lines at full scale, cubic, random data.
+       Prints ``FIGURE cycles_per_symbol`` (at most 2,048) and the peak window
+   * - ``test=spacing``
+     - Spacings 4, 8 and 16 with both band-edge anchors, linear and cubic
+   * - ``test=golden``
+     - The committed golden vectors in ``tests/cases/``
+   * - ``test=regs``
+     - Every register, reset values and every refused access
+   * - ``test=swap``
+     - A swap while idle from random SRAM contents, and two successive partial
+       updates
+   * - ``test=runstop``
+     - RUN cleared at tone 100, weight write refused, the symbol finished with
+       the old table
+   * - ``test=bist``
+     - BIST start with a full pair and a pair filling, RUN refused during
+       BIST, a core reset in mid-BIST, a stuck bit on the final netlist
+   * - ``test=resets``
+     - Each reset alone and together, in mid-traffic, at its minimum length,
+       from a random state, in each cycle of a crossing, and an access in the
+       first cycle after release
+   * - ``test=framing``
+     - Every row of the fill-state table, and a core reset in mid-symbol
+   * - ``test=passthrough``
+     - Two cycles of latency, and flow through a core reset
+
+Flow checks are shift-mode STA at both corners, the stagger script (both
+corners, both ends of the chip's tolerance, APB flops counted) and the chain
+script (link order, lengths, chain ends and a shift simulation of an
+alternating pattern through all sixteen chains). The clock-tree stage adds a
+capture hold run with the four scan clocks aligned, 0.15 ns of skew between
+them and the D-pin hold checks on, at the slow and fast corners. Its misses
+are repaired at that stage.
