@@ -1,0 +1,295 @@
+// Anchor store with its read capture, copy select and shadow access.
+module vpc_anchor (
+  input  logic         clk_low,               // lane 0 capture and transport
+  input  logic         clk_high,              // lane 1 capture and transport
+  input  logic         clk_macro,
+  input  logic         clk_write,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         scan_en,
+
+  input  logic         read_valid,
+  input  logic         read_copy,
+  input  logic [31:0]  bank_addr,
+
+  input  logic         access_valid,
+  input  logic         access_write,
+  input  logic [1:0]   access_bank,
+  input  logic [7:0]   access_addr,
+  input  logic         access_half,
+  input  logic [31:0]  access_wdata,
+  output logic [31:0]  access_rdata,
+
+  input  logic         transport_valid,
+  input  logic         transport_copy,
+  input  logic [3:0]   bank_enable,
+  output logic [127:0] coefficient_low,       // bank b in [32b+31:32b]
+  output logic [127:0] coefficient_high,
+
+  input  logic         bist_hold,
+  input  logic         bist_select,
+  input  logic         bist_enable,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic [1:0]   bist_pattern,
+  output logic [511:0] macro_rdata            // macro 2b+c in [64m+63:64m]
+);
+
+  // ADDRESS AND CONTROL REGISTERS
+  logic       macro_enable [8];
+  logic       macro_write  [8];
+  logic [7:0] macro_addr   [8];
+
+  always_ff @(posedge clk_macro or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        macro_enable[macro] <= 1'b0;
+        macro_write[macro] <= 1'b0;
+      end
+    end else begin
+      // APB accesses go only to the copy that the datapath does not read, so the two never meet.
+      for (int macro = 0; macro < 8; macro++) begin
+        logic datapath;
+        logic shadow;
+        datapath = read_valid && read_copy == macro[0];
+        shadow = access_valid && access_bank == macro[2:1] && read_copy != macro[0];
+        macro_enable[macro] <= datapath || shadow;
+        macro_write[macro] <= shadow && access_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_macro) begin
+    for (int macro = 0; macro < 8; macro++) begin
+      if (read_valid && read_copy == macro[0]) begin
+        macro_addr[macro] <= bank_addr[8*macro[2:1] +: 8];
+      end else begin
+        macro_addr[macro] <= access_addr;
+      end
+    end
+  end
+
+  // SHADOW ACCESS REGISTERS
+  logic [31:0] write_data;
+  logic        word_half;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_wmask;
+  logic [1:0]  select_bank;
+  logic        select_copy;
+
+  always_ff @(posedge clk_write) begin
+    if (access_valid) begin
+      write_data <= access_wdata;
+      word_half <= access_half;
+      select_bank <= access_bank;
+      select_copy <= !read_copy;
+    end
+  end
+
+  assign macro_wdata = {write_data, write_data};
+  assign macro_wmask = {{32{word_half}}, {32{!word_half}}};
+
+  // MACROS
+  vpc_sram_256x64 u_bank0_copy0 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[0]),
+    .write        (macro_write[0]),
+    .addr         (macro_addr[0]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[63:0]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank0_copy1 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[1]),
+    .write        (macro_write[1]),
+    .addr         (macro_addr[1]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[127:64]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank1_copy0 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[2]),
+    .write        (macro_write[2]),
+    .addr         (macro_addr[2]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[191:128]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank1_copy1 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[3]),
+    .write        (macro_write[3]),
+    .addr         (macro_addr[3]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[255:192]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank2_copy0 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[4]),
+    .write        (macro_write[4]),
+    .addr         (macro_addr[4]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[319:256]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank2_copy1 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[5]),
+    .write        (macro_write[5]),
+    .addr         (macro_addr[5]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[383:320]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank3_copy0 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[6]),
+    .write        (macro_write[6]),
+    .addr         (macro_addr[6]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[447:384]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  vpc_sram_256x64 u_bank3_copy1 (
+    .clk          (clk_macro),
+    .test_mode    (test_mode),
+    .enable       (macro_enable[7]),
+    .write        (macro_write[7]),
+    .addr         (macro_addr[7]),
+    .wdata        (macro_wdata),
+    .wmask        (macro_wmask),
+    .rdata        (macro_rdata[511:448]),
+    .bist_hold    (bist_hold),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern)
+  );
+
+  // READ CAPTURE
+  // The capture registers take DOUT on every edge with no enable or gate, because the read path
+  // has almost no margin left. DOUT holds between reads, so the idle copy does not toggle.
+  logic [127:0] capture_low  [2];            // bank b in [32b+31:32b]
+  logic [127:0] capture_high [2];
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_capture
+    logic [127:0] word_low;
+    logic [127:0] word_high;
+
+    always_ff @(posedge clk_low) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        word_low[32*bank +: 32] <= macro_rdata[64*(2*bank+copy) +: 32];
+      end
+    end
+
+    always_ff @(posedge clk_high) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        word_high[32*bank +: 32] <= macro_rdata[64*(2*bank+copy)+32 +: 32];
+      end
+    end
+
+    assign capture_low[copy] = word_low;
+    assign capture_high[copy] = word_high;
+  end
+
+  assign access_rdata = word_half ? capture_high[select_copy][32*select_bank +: 32] : capture_low[select_copy][32*select_bank +: 32];
+
+  // TRANSPORT
+  logic [3:0] transport_clk_low;
+  logic [3:0] transport_clk_high;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_transport
+    logic transport_enable;
+
+    assign transport_enable = transport_valid && bank_enable[bank];
+
+    vpc_clock_gate u_gate_low (
+      .clk         (clk_low),
+      .enable      (transport_enable),
+      .test_enable (scan_en),
+      .gated_clk   (transport_clk_low[bank])
+    );
+
+    vpc_clock_gate u_gate_high (
+      .clk         (clk_high),
+      .enable      (transport_enable),
+      .test_enable (scan_en),
+      .gated_clk   (transport_clk_high[bank])
+    );
+
+    logic [31:0] transport_low;
+    logic [31:0] transport_high;
+
+    always_ff @(posedge transport_clk_low[bank]) begin
+      transport_low <= transport_copy ? capture_low[1][32*bank +: 32] : capture_low[0][32*bank +: 32];
+    end
+
+    always_ff @(posedge transport_clk_high[bank]) begin
+      transport_high <= transport_copy ? capture_high[1][32*bank +: 32] : capture_high[0][32*bank +: 32];
+    end
+
+    assign coefficient_low[32*bank +: 32] = transport_low;
+    assign coefficient_high[32*bank +: 32] = transport_high;
+  end
+
+endmodule
