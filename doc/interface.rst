@@ -1,9 +1,9 @@
 Interface of vpc_slice
 ======================
 
-``vpc_slice`` precodes one 256-tone band for four lines. Symbols arrive over a
+``vpc_slice`` precodes one 128-tone band for four lines. Symbols arrive over a
 valid/ready port, one 96-bit tone vector per transfer, and precoded 128-bit tone
-vectors leave on the output port, one every eight ``core_clk`` cycles. Anchor
+vectors leave on the output port, one every sixteen ``core_clk`` cycles. Anchor
 matrices, the weight table and control are written over a 32-bit APB3 port on
 its own asynchronous clock. A 136-bit neighbour bus passes through the block
 with exactly two register stages.
@@ -85,7 +85,7 @@ All ports are single-bit or packed vectors. Directions are seen from the block.
      - out
      - ``core_clk``
      - One-cycle pulse per precoded tone
-   * - ``out_tone[7:0]``
+   * - ``out_tone[6:0]``
      - out
      - ``core_clk``
      - Tone index of ``out_data``, valid with ``out_valid``
@@ -129,7 +129,7 @@ A transfer takes place at a rising edge of ``core_clk`` where ``sym_valid`` and
 ``sym_ready`` are both high. ``sym_valid`` and the data must stay stable until
 then. ``sym_ready`` may rise and fall without regard to ``sym_valid``.
 
-The symbol buffer has two pairs of SRAMs, A and B, each holding one symbol of 256
+The symbol buffer has two pairs of SRAMs, A and B, each holding one symbol of 128
 tone vectors. They are filled alternately, starting with A after reset, and read
 by the sequencer in the same order. A pair that is full or being read cannot be
 filled, so ``sym_ready`` is low while the pair next in turn is not empty.
@@ -150,26 +150,26 @@ Each pair is filled by counting transfers. ``sym_first`` marks tone 0.
    * - waiting for tone 0
      - 0
      - Discarded, ``ERROR.FRAME`` set
-   * - count n, 1 to 255
+   * - count n, 1 to 127
      - 0
-     - Written as tone n. At count 256 the pair is full and the other pair is next
-   * - count n, 1 to 255
+     - Written as tone n. At count 128 the pair is full and the other pair is next
+   * - count n, 1 to 127
      - 1
      - The partial symbol is dropped, the transfer is written as tone 0 of the same pair, count 1, ``ERROR.FRAME`` set
 
 The fill state is "waiting for tone 0" after a core reset and after a BIST
 start, so transfers are discarded until the next ``sym_first``. A pair is
-emptied once the sequencer has read its tone 255.
+emptied once the sequencer has read its tone 127.
 
 Output
 ------
 
 While ``CTRL.RUN`` is set and the pair next in turn is full, the sequencer
-precodes that symbol, tone 0 to tone 255, one tone every eight cycles. Each tone
+precodes that symbol, tone 0 to tone 127, one tone every sixteen cycles. Each tone
 leaves as a single-cycle ``out_valid`` pulse with ``out_tone`` and ``out_data``.
-Consecutive pulses within a symbol are exactly 8 cycles apart. If the next
-symbol is full by the time tone 255 has been read, its tone 0 follows tone 255
-after exactly 8 cycles, so a sustained stream takes 2,048 cycles a symbol.
+Consecutive pulses within a symbol are exactly 16 cycles apart. If the next
+symbol is full by the time tone 127 has been read, its tone 0 follows tone 127
+after exactly 16 cycles, so a sustained stream takes 2,048 cycles a symbol.
 Otherwise the sequencer waits, ``ERROR.UNDERRUN`` is set, and the gap shows as
 missing ``out_valid`` pulses. The first pulse of a symbol follows the
 sequencer's start by a fixed pipeline latency of at most 32 cycles.
@@ -304,7 +304,7 @@ Interpolation
 
 For tone t at spacing S (4, 8 or 16), segment k = t div S uses anchors j = k to
 k+3 as taps 0 to 3 and weight row p(16/S), where p = t mod S. Anchor j = 0 is the
-band's anchor at tone -S. A band uses anchors 0 to 256/S + 2 (66 at S = 4).
+band's anchor at tone -S. A band uses anchors 0 to 128/S + 2 (34 at S = 4).
 Linear mode takes taps 1 and 2 only, whatever the table holds for taps 0 and 3.
 
 Memory BIST
