@@ -1,8 +1,8 @@
 vpc_slice design plan
 =====================
 
-``vpc_slice`` is the vectoring precoder for one 256-tone band of a four-line
-G.fast distribution-point chip. Eight slices cover the 106 MHz profile. For
+``vpc_slice`` is the vectoring precoder for one 128-tone band of a four-line
+G.fast distribution-point chip. Sixteen slices cover the 106 MHz profile. For
 every tone the slice multiplies the four lines' transmit symbols by a 4x4
 complex precoder matrix and sends the precoded tone vector to the IFFTs.
 
@@ -12,10 +12,11 @@ two anchors (linear) or four (cubic), with weights from a programmable table.
 The block runs at 137.5 MHz in IHP SG13G2 and is hardened flat as one level
 with 12 SRAM macros and about 31,000 standard cells (estimate).
 
-The sizing parameter is ``LANES``. We plan two lanes, which give one tone every
-8 cycles and 2,048 cycles per symbol (14.9 us of the 20.8 us symbol period, or
-2,860 cycles). One lane would halve the rate and suit 128-tone slices. The
-first synthesis counts cells and we keep the lane count nearer 31,000.
+The slice has one lane. It produces one tone every 16 cycles, so a 128-tone
+symbol takes 2,048 cycles (14.9 us of the 20.8 us symbol period, or 2,860
+cycles). We first planned two lanes and 256-tone slices, but the first
+synthesis of two lanes gave about 57,300 cells without buffers, and one lane
+is much nearer the planned 31,000.
 
 What is seen at the ports and registers is specified in Interface of
 vpc_slice, and is not repeated here.
@@ -97,14 +98,13 @@ Units and pipeline
        boundary and swap
    * - Interpolator
      - ``vpc_interp``
-     - One per lane, four-tap complex interpolation, two-stage multipliers
+     - Four-tap complex interpolation, two-stage multipliers
    * - Multiply-accumulate
      - ``vpc_cmac``
-     - One per lane, coefficient times symbol, accumulated over the lane's two
-       columns
+     - Coefficient times symbol, accumulated over the four columns of a row
    * - Output
      - ``vpc_out``
-     - Lane sum, rounding, saturation and the ``out_*`` registers
+     - Rounding, saturation, the four row registers and ``out_*``
    * - Pass-through
      - ``vpc_pass``
      - Two register stages on the 136-bit neighbour bus
@@ -116,45 +116,64 @@ Units and pipeline
        ``vpc_clock_mux``, ``vpc_sync``, ``vpc_reset_sync``
      - One module for each kit macro or special cell
 
-The first pipeline is listed below. Stages may be added where placed timing
-asks for them, since the interface only bounds the latency.
+The pipeline is listed below. Each element of the matrix takes one cycle, in
+the order e = 0 to 15, so a row takes four cycles and a tone sixteen. The
+number after a stage is the cycle, counted from the issue of the element, in
+which its result is registered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 38
+   :widths: 14 50 36
 
    * - Stage
      - Work
      - Placed
-   * - A
+   * - A (1)
      - Bank address and control registers, one set per macro
      - In each bank's channel
-   * - R
-     - SRAM read, DOUT straight into the capture register of its own copy
+   * - R (2, 3)
+     - SRAM read at even elements only. DOUT goes straight into the capture
+       register of its own macro, which loads only when a read returns and
+       holds the word for both of its elements
      - Bank channel, under the DOUT pins
-   * - T
-     - Copy select behind the capture registers, then the transport register
+   * - T (4)
+     - Copy select, then the low coefficient at an even element or the high
+       one at an odd element, into the transport register
      - Select in the bank channel, register beside the interpolator
-   * - M1, M2
-     - 16x16 products in two stages, weights fetched by phase one stage ahead
+   * - M1, M2 (5, 6)
+     - 16x16 products as two 16x8 partial products and their sum. Weights are
+       fetched by phase one stage ahead, once per tone
      - Interpolator
-   * - S
-     - Four-term sum, rounding, saturation
+   * - S1, S2, S3 (7 to 9)
+     - Pair sums with the rounding constant, the 34-bit total, saturation
      - Interpolator
-   * - C1, C2
-     - 16x12 complex product in two stages
+   * - C1, C2 (10, 11)
+     - 16x12 complex product in two stages. The symbol column is selected and
+       registered one cycle ahead of C1
      - Multiply-accumulate
-   * - Q
-     - Accumulation of the lane's two columns, then the sum of the lanes
+   * - Q1, Q2 (12, 13)
+     - Accumulation over the four columns of a row, the low 15 bits in Q1 and
+       the high 16 bits with the carry in Q2
      - Multiply-accumulate
-   * - O
-     - Rounding, saturation and the ``out_*`` registers
+   * - O (14)
+     - Rounding, saturation, the row registers, ``out_tone`` and ``out_valid``
      - Output, south edge
 
-The symbol vector is read from its pair once per tone, captured in the pair's
-channel, transported to the centre and held for the eight cycles of the tone.
-When the next symbol is complete the sequencer runs across the boundary without
-a gap, so a sustained stream takes exactly 2,048 cycles a symbol.
+The sums were split because the generic synthesis of the two-lane design gave
+6.0 to 6.2 ns for a 34-bit sum with saturation in one stage and for a 31-bit
+accumulate. The weight row and tap rotation are
+decoded from the tone one cycle ahead of the weight fetch. Rounding in stage O is an increment of bits [30:14] of the row
+sum by bit 13, so the low 13 bits never leave the multiply-accumulate unit.
+
+Element 15 of a tone is issued 15 cycles after element 0, so ``out_valid``
+follows the issue of the tone's element 0 by 29 cycles. With a full pair, the
+sequencer issues element 0 one cycle after ``CTRL.RUN`` is set.
+
+The symbol vector is read from its pair once per tone, at element 4, captured
+in the pair's channel, transported to the centre and held for the sixteen
+cycles of the tone. When the next symbol is complete the sequencer runs across
+the boundary without a gap, so a sustained stream takes exactly 2,048 cycles a
+symbol.
 
 Memories and anchor addressing
 ------------------------------
@@ -169,7 +188,7 @@ Memories and anchor addressing
    * - ``u_sym_buf``, 4
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - Pairs A and B, each with one macro for lines 0 and 1 and one for lines
-       2 and 3, one tone per address. One pair is filled while the other is
+       2 and 3, tones 0 to 127 at addresses 0 to 127. One pair is filled while the other is
        read
    * - ``u_anchor``, 8
      - RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -180,14 +199,14 @@ Anchor j is stored in bank j mod 4 at word (j div 4) x 8 + w. Anchor j = 0 is
 the band's anchor at tone -S, so segment k = t div S uses anchors k to k+3 as
 taps 0 to 3, and these always lie in four different banks. Bank b therefore
 holds tap (b - k) mod 4, and the weight taps rotate with k mod 4. A band needs
-256/S + 3 anchors (67 at S = 4, 35 at S = 8 and 19 at S = 16), and a copy holds
+128/S + 3 anchors (35 at S = 4, 19 at S = 8 and 11 at S = 16), and a copy holds
 128.
 
-In every cycle the sequencer reads word w of the segment's four anchors, one
-word from each bank (256 bits). Lane 0 takes the low coefficient of every bank
-and lane 1 the high one. Both lanes therefore work on the same row, lane 0 on
-columns 0 and 2 and lane 1 on columns 1 and 3. A row takes two cycles and a
-tone eight. In linear mode the multipliers of taps 0 and 3 are held idle.
+At every even element e the sequencer reads word w = e div 2 of the
+segment's four anchors, one word from each bank (256 bits). The lane takes the
+low coefficient of every bank at the even element and the high one at the odd
+element, so each word is read once and the anchor macros are idle every second
+cycle. In linear mode the multipliers of taps 0 and 3 are held idle.
 
 An APB anchor write carries one element (32 bits) and uses the macro's bit mask
 to write half of the word. After a core reset copy 0 is active. Swap, BIST and
@@ -294,12 +313,12 @@ them to within 5% of their mean by moving whole register arrays.
    * - Group
      - Contents
    * - G0
-     - Lane 0, with its half of the anchor capture and transport registers
+     - Interpolator
    * - G1
-     - Lane 1, with the other half of the anchor capture and transport
-       registers
+     - Multiply-accumulate, with the anchor capture and transport registers
    * - G2
-     - Weight table, sequencer, output and the anchor macros
+     - Weight table, sequencer, output, the anchor macros and their address
+       registers
    * - G3
      - Symbol buffer, APB core side, register file, BIST, pass-through and the
        anchor write registers. The APB flops join G3 for shift through their
@@ -327,7 +346,7 @@ macro faces a channel of logic and no vertical route crosses a macro.
   east edge. Each bank is a sandwich with copy 0 in R0 above an 80 um channel
   and copy 1 in MX below it. Both copies' pins face the channel, which holds
   the address, capture and BIST compare logic.
-- The interpolators and multiply-accumulate lanes fill the centre column
+- The interpolator and the multiply-accumulate unit fill the centre column
   between the two anchor columns. Each bank's 64 bits run straight along its
   channel into the centre.
 - Symbol pair A is a sandwich in the NW corner and pair B one in the NE
@@ -413,11 +432,11 @@ pass-through band and the edge margins. An 80 um channel holds about 190
 tracks on each of Metal3 and Metal5 (0.42 um pitch), against 160 to 225 nets
 at a channel's mouth (estimate).
 
-The cell estimate comes from 24 multipliers (eight of 16x16 in each
-interpolator, four of 16x12 in each multiply-accumulate lane) at about 29,000
-cells, about 5,000 flops and the control. Two lanes come to roughly 39,000
-cells and one lane to 22,000 (estimates). Scan adds 11 to 13% of area, and the
-clock tree and repair 15 to 20%.
+The first synthesis of two lanes gave about 57,300 cells without buffers,
+of which each interpolator took about 16,300. A generic synthesis of the one
+lane (Yosys, Booth multipliers, no scan) gives about 25,400 cells, 4,887 of
+them flops. Scan adds 11 to 13% of area, and the clock tree and repair 15 to
+20%.
 
 Shift stagger
 ~~~~~~~~~~~~~
@@ -451,8 +470,8 @@ Figures from runs
    * - Figure
      - Now
      - Taken from
-   * - Cell count and ``LANES``
-     - 39,000 at two lanes (estimate)
+   * - Cell count
+     - 25,400 at one lane, without buffers or scan
      - First synthesis
    * - Cell area and outline
      - 0.55 mm2, 2,465 x 1,233 um (estimate)

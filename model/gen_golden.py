@@ -4,7 +4,7 @@
 Each file tests/cases/golden_<case>.hex is read with $readmemh into an array
 of 128-bit words. Its first line is a comment naming this generator, the case
 and the seed. Every other line holds one word, zero-extended to 128 bits, in
-this order (N is the anchor count, 256/S + 3):
+this order (N is the anchor count, 128/S + 3):
 
     word               contents
     0                  header: spacing S in [31:0], 1 (cubic) or 0 (linear)
@@ -14,8 +14,8 @@ this order (N is the anchor count, 256/S + 3):
                        j = 0 to N-1 and e = 0 to 15
     1 + 16N + 4r + t   weight of row r, tap t in [15:0], written to
                        0x1000 + 4(4r + t), r = 0 to 15 and t = 0 to 3
-    65 + 16N + n       tone vector of tone n (96 bits), n = 0 to 255
-    321 + 16N + n      expected output vector of tone n (128 bits)
+    65 + 16N + n       tone vector of tone n (96 bits), n = 0 to 127
+    193 + 16N + n      expected output vector of tone n (128 bits)
 
 The anchors are full-scale random values, and about a quarter of them hold
 only -32768 and 32767 so that cubic interpolation saturates at both ends.

@@ -212,13 +212,13 @@ class AnchorMappingTest(unittest.TestCase):
         (0, 4, 0, 0, [0, 1, 2, 3]),
         (3, 4, 0, 12, [0, 1, 2, 3]),
         (4, 4, 1, 0, [1, 2, 3, 4]),
-        (255, 4, 63, 12, [63, 64, 65, 66]),
+        (127, 4, 31, 12, [31, 32, 33, 34]),
         (0, 8, 0, 0, [0, 1, 2, 3]),
         (13, 8, 1, 10, [1, 2, 3, 4]),
-        (255, 8, 31, 14, [31, 32, 33, 34]),
+        (127, 8, 15, 14, [15, 16, 17, 18]),
         (0, 16, 0, 0, [0, 1, 2, 3]),
         (37, 16, 2, 5, [2, 3, 4, 5]),
-        (255, 16, 15, 15, [15, 16, 17, 18]),
+        (127, 16, 7, 15, [7, 8, 9, 10]),
     ]
 
     def test_segment_phase_and_anchors(self):
@@ -230,7 +230,7 @@ class AnchorMappingTest(unittest.TestCase):
                 self.assertEqual(model.segment_anchor_indices(segment), anchors)
 
     def test_anchor_counts(self):
-        self.assertEqual([model.anchor_count(spacing) for spacing in model.SPACINGS], [67, 35, 19])
+        self.assertEqual([model.anchor_count(spacing) for spacing in model.SPACINGS], [35, 19, 11])
         for spacing in model.SPACINGS:
             last_segment, phase = model.segment_and_phase(model.TONES - 1, spacing)
             self.assertEqual(model.segment_anchor_indices(last_segment)[-1], model.anchor_count(spacing) - 1)
@@ -243,7 +243,7 @@ class AnchorMappingTest(unittest.TestCase):
             (2, [13, 13, 5, 5], [2, 3, 0, 1]),
             (15, [37, 37, 37, 29], [1, 2, 3, 0]),
             (31, [69, 69, 69, 61], [1, 2, 3, 0]),
-            (63, [133, 133, 133, 125], [1, 2, 3, 0]),
+            (7, [21, 21, 21, 13], [1, 2, 3, 0]),
         ]
         for segment, addresses, taps in cases:
             with self.subTest(segment=segment):

@@ -1,7 +1,6 @@
 // Anchor store with its read capture, copy select and shadow access.
 module vpc_anchor (
-  input  logic         clk_low,               // lane 0 capture and transport
-  input  logic         clk_high,              // lane 1 capture and transport
+  input  logic         clk_capture,           // capture and transport
   input  logic         clk_macro,
   input  logic         clk_write,
   input  logic         rst_n,
@@ -22,9 +21,9 @@ module vpc_anchor (
 
   input  logic         transport_valid,
   input  logic         transport_copy,
+  input  logic         transport_half,        // 1 takes the high coefficient of the word
   input  logic [3:0]   bank_enable,
-  output logic [127:0] coefficient_low,       // bank b in [32b+31:32b]
-  output logic [127:0] coefficient_high,
+  output logic [127:0] coefficient,           // bank b in [32b+31:32b]
 
   input  logic         bist_hold,
   input  logic         bist_select,
@@ -39,14 +38,20 @@ module vpc_anchor (
   logic       macro_enable [8];
   logic       macro_write  [8];
   logic [7:0] macro_addr   [8];
+  logic [7:0] read_return;                    // DOUT of macro m changes this cycle
 
   always_ff @(posedge clk_macro or negedge rst_n) begin
     if (!rst_n) begin
       for (int macro = 0; macro < 8; macro++) begin
         macro_enable[macro] <= 1'b0;
         macro_write[macro] <= 1'b0;
+        read_return[macro] <= 1'b0;
       end
     end else begin
+      for (int macro = 0; macro < 8; macro++) begin
+        read_return[macro] <= macro_enable[macro] && !macro_write[macro];
+      end
+
       // APB accesses go only to the copy that the datapath does not read, so the two never meet.
       for (int macro = 0; macro < 8; macro++) begin
         logic datapath;
@@ -227,69 +232,56 @@ module vpc_anchor (
   );
 
   // READ CAPTURE
-  // The capture registers take DOUT on every edge with no enable or gate, because the read path
-  // has almost no margin left. DOUT holds between reads, so the idle copy does not toggle.
-  logic [127:0] capture_low  [2];            // bank b in [32b+31:32b]
-  logic [127:0] capture_high [2];
+  // Each macro's capture register loads only when its read returns. The datapath reads a word
+  // every second cycle, so the register holds it for both of its coefficients.
+  logic [63:0] capture [8];                   // macro 2b+c
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_capture
-    logic [127:0] word_low;
-    logic [127:0] word_high;
+  for (genvar macro = 0; macro < 8; macro++) begin : g_capture
+    logic        capture_clk;
+    logic [63:0] word;
 
-    always_ff @(posedge clk_low) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        word_low[32*bank +: 32] <= macro_rdata[64*(2*bank+copy) +: 32];
-      end
+    vpc_clock_gate u_gate (
+      .clk         (clk_capture),
+      .enable      (read_return[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      word <= macro_rdata[64*macro +: 64];
     end
 
-    always_ff @(posedge clk_high) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        word_high[32*bank +: 32] <= macro_rdata[64*(2*bank+copy)+32 +: 32];
-      end
-    end
-
-    assign capture_low[copy] = word_low;
-    assign capture_high[copy] = word_high;
+    assign capture[macro] = word;
   end
 
-  assign access_rdata = word_half ? capture_high[select_copy][32*select_bank +: 32] : capture_low[select_copy][32*select_bank +: 32];
+  logic [63:0] access_word;
+
+  assign access_word = capture[{select_bank, select_copy}];
+  assign access_rdata = word_half ? access_word[63:32] : access_word[31:0];
 
   // TRANSPORT
-  logic [3:0] transport_clk_low;
-  logic [3:0] transport_clk_high;
+  logic [3:0] transport_clk;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_transport
-    logic transport_enable;
+    logic        transport_enable;
+    logic [63:0] word;
+    logic [31:0] transport;
 
     assign transport_enable = transport_valid && bank_enable[bank];
+    assign word = transport_copy ? capture[2*bank+1] : capture[2*bank];
 
-    vpc_clock_gate u_gate_low (
-      .clk         (clk_low),
+    vpc_clock_gate u_gate (
+      .clk         (clk_capture),
       .enable      (transport_enable),
       .test_enable (scan_en),
-      .gated_clk   (transport_clk_low[bank])
+      .gated_clk   (transport_clk[bank])
     );
 
-    vpc_clock_gate u_gate_high (
-      .clk         (clk_high),
-      .enable      (transport_enable),
-      .test_enable (scan_en),
-      .gated_clk   (transport_clk_high[bank])
-    );
-
-    logic [31:0] transport_low;
-    logic [31:0] transport_high;
-
-    always_ff @(posedge transport_clk_low[bank]) begin
-      transport_low <= transport_copy ? capture_low[1][32*bank +: 32] : capture_low[0][32*bank +: 32];
+    always_ff @(posedge transport_clk[bank]) begin
+      transport <= transport_half ? word[63:32] : word[31:0];
     end
 
-    always_ff @(posedge transport_clk_high[bank]) begin
-      transport_high <= transport_copy ? capture_high[1][32*bank +: 32] : capture_high[0][32*bank +: 32];
-    end
-
-    assign coefficient_low[32*bank +: 32] = transport_low;
-    assign coefficient_high[32*bank +: 32] = transport_high;
+    assign coefficient[32*bank +: 32] = transport;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Four-tap coefficient interpolation for one lane.
+// Four-tap coefficient interpolation.
 module vpc_interp (
   input  logic         clk,
   input  logic         scan_en,
@@ -58,17 +58,26 @@ module vpc_interp (
     end
   end
 
-  // S2 ROUND AND SATURATE
+  // S2 FINAL SUM
+  // Only bits [33:14] of the rounded sum are kept. Saturation waits for S3 to keep the
+  // 34-bit carry chain alone in this stage.
+  logic signed [19:0] scaled [2];
+
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      logic signed [19:0] scaled;
-      scaled = 20'((34'(pair_sum[0][part]) + 34'(pair_sum[1][part])) >>> 14);
-      if (scaled > 20'sd32767) begin
+      scaled[part] <= 20'((34'(pair_sum[0][part]) + 34'(pair_sum[1][part])) >>> 14);
+    end
+  end
+
+  // S3 SATURATE
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      if (scaled[part] > 20'sd32767) begin
         interpolated[16*part +: 16] <= 16'h7fff;
-      end else if (scaled < -20'sd32768) begin
+      end else if (scaled[part] < -20'sd32768) begin
         interpolated[16*part +: 16] <= 16'h8000;
       end else begin
-        interpolated[16*part +: 16] <= scaled[15:0];
+        interpolated[16*part +: 16] <= scaled[part][15:0];
       end
     end
   end

@@ -1,47 +1,26 @@
-// Lane sum, rounding, saturation and output registers.
+// Row rounding, saturation and output registers.
 module vpc_out (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
 
   input  logic               row_valid,
-  input  logic signed [29:0] lane0_real,
-  input  logic signed [29:0] lane0_imag,
-  input  logic signed [29:0] lane1_real,
-  input  logic signed [29:0] lane1_imag,
-
-  input  logic               out_row_valid,
-  input  logic [1:0]         out_row,
-  input  logic [7:0]         out_tone_in,
+  input  logic [1:0]         row,
+  input  logic [6:0]         row_tone,
+  input  logic [30:13]       row_real,
+  input  logic [30:13]       row_imag,
 
   output logic               out_valid,
-  output logic [7:0]         out_tone,
+  output logic [6:0]         out_tone,
   output logic [127:0]       out_data
 );
 
-  localparam logic signed [31:0] ROUND = 32'sd8192;
-
-  // LANE SUM
-  logic               sum_clk;
-  logic signed [31:0] sum_real;
-  logic signed [31:0] sum_imag;
-
-  vpc_clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (row_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    sum_real <= 32'(lane0_real) + 32'(lane1_real) + ROUND;
-    sum_imag <= 32'(lane0_imag) + 32'(lane1_imag) + ROUND;
-  end
-
   // ROUND AND SATURATE
-  function automatic logic [15:0] saturate(input logic signed [31:0] value);
+  // Adding 2^13 before the shift by 14 carries into bit 14 exactly when bit 13 is set, so the
+  // rounding is an increment of the upper bits.
+  function automatic logic [15:0] saturate(input logic [30:13] value);
     logic signed [17:0] scaled;
-    scaled = 18'(value >>> 14);
+    scaled = 18'($signed(value[30:14])) + 18'(value[13]);
     if (scaled > 18'sd32767) begin
       return 16'h7fff;
     end else if (scaled < -18'sd32768) begin
@@ -52,37 +31,37 @@ module vpc_out (
 
   logic [31:0] sample;
 
-  assign sample = {saturate(sum_imag), saturate(sum_real)};
+  assign sample = {saturate(row_imag), saturate(row_real)};
 
   // OUTPUT REGISTERS
   logic [3:0] row_clk;
 
-  for (genvar row = 0; row < 4; row++) begin : g_row
+  for (genvar index = 0; index < 4; index++) begin : g_row
     vpc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (out_row_valid && out_row == 2'(row)),
+      .enable      (row_valid && row == 2'(index)),
       .test_enable (scan_en),
-      .gated_clk   (row_clk[row])
+      .gated_clk   (row_clk[index])
     );
 
     logic [31:0] row_data;
 
-    always_ff @(posedge row_clk[row]) begin
+    always_ff @(posedge row_clk[index]) begin
       row_data <= sample;
     end
 
-    assign out_data[32*row +: 32] = row_data;
+    assign out_data[32*index +: 32] = row_data;
   end
 
   always_ff @(posedge row_clk[3]) begin
-    out_tone <= out_tone_in;
+    out_tone <= row_tone;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= out_row_valid && out_row == 2'd3;
+      out_valid <= row_valid && row == 2'd3;
     end
   end
 

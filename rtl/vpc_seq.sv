@@ -13,10 +13,11 @@ module vpc_seq (
   output logic        read_copy,
   output logic [31:0] bank_addr,             // bank b in [8b+7:8b]
   output logic        symbol_read,
-  output logic [7:0]  symbol_tone,
+  output logic [6:0]  symbol_tone,
 
   output logic        transport_valid,
   output logic        transport_copy,
+  output logic        transport_half,
   output logic [3:0]  bank_enable,
   output logic        weight_load,
   output logic [3:0]  weight_row,
@@ -24,12 +25,12 @@ module vpc_seq (
 
   output logic        interp_busy,
   output logic        cmac_busy,
-  output logic        column_select,
-  output logic        second_column,
+  output logic [1:0]  column,
+  output logic        first_low,
+  output logic        first_high,
   output logic        row_valid,
-  output logic        out_row_valid,
-  output logic [1:0]  out_row,
-  output logic [7:0]  out_tone,
+  output logic [1:0]  row,
+  output logic [6:0]  row_tone,
 
   output logic        idle,
   output logic        swap_pending,
@@ -37,35 +38,38 @@ module vpc_seq (
   output logic        underrun
 );
 
-  localparam int DEPTH = 12;
+  // Stage n holds the element issued n cycles earlier: A (1), macro read (2), capture (3),
+  // transport (4), M1 to S3 (5 to 9) with the symbol column (9), C1 and C2 (10, 11), Q1 and Q2 (12, 13).
+  localparam int DEPTH = 13;
 
-  // The symbol is read at word 4, so its transport register changes just as word 0 of the
-  // tone reaches C1 and then holds for the tone's eight cycles.
-  localparam logic [2:0] SYMBOL_WORD = 3'd4;
+  // The symbol is read at element 4, so its transport register changes just as element 0 of
+  // the tone reaches the column select ahead of C1 and then holds for the tone's sixteen cycles.
+  localparam logic [3:0] SYMBOL_ELEMENT = 4'd4;
 
   logic       busy;
-  logic [7:0] tone;
+  logic [6:0] tone;
+  logic [3:0] element;                        // row in [3:2], column in [1:0]
   logic [2:0] word;
-  logic       last_read;
+  logic       last_element;
   logic       boundary;
 
-  // TONE AND WORD COUNTERS
-  assign last_read = busy && tone == 8'd255 && word == 3'd7;
-  assign boundary = !busy || last_read;
+  // TONE AND ELEMENT COUNTERS
+  assign last_element = busy && tone == 7'd127 && element == 4'd15;
+  assign boundary = !busy || last_element;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      tone <= 8'd0;
-      word <= 3'd0;
+      tone <= 7'd0;
+      element <= 4'd0;
     end else if (boundary) begin
       busy <= run && read_full;
-      tone <= 8'd0;
-      word <= 3'd0;
+      tone <= 7'd0;
+      element <= 4'd0;
     end else begin
-      word <= word + 3'd1;
-      if (word == 3'd7) begin
-        tone <= tone + 8'd1;
+      element <= element + 4'd1;
+      if (element == 4'd15) begin
+        tone <= tone + 7'd1;
       end
     end
   end
@@ -74,7 +78,7 @@ module vpc_seq (
     if (!rst_n) begin
       underrun <= 1'b0;
     end else begin
-      underrun <= last_read && run && !read_full;
+      underrun <= last_element && run && !read_full;
     end
   end
 
@@ -92,38 +96,38 @@ module vpc_seq (
   end
 
   // BANK ADDRESSES
-  logic [5:0] segment;
-  logic [4:0] anchor_base;
+  logic [4:0] segment;
+  logic [3:0] anchor_base;
 
   always_comb begin
     case (spacing)
-      2'd1:    segment = {1'b0, tone[7:3]};
-      2'd2:    segment = {2'b00, tone[7:4]};
-      default: segment = tone[7:2];
+      2'd1:    segment = {1'b0, tone[6:3]};
+      2'd2:    segment = {2'b00, tone[6:4]};
+      default: segment = tone[6:2];
     endcase
   end
 
   // Bank b holds tap (b - k) mod 4, whose anchor lies in the next group of four when b < k mod 4.
-  assign anchor_base = {1'b0, segment[5:2]};
+  assign anchor_base = {1'b0, segment[4:2]};
+  assign word = element[3:1];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_addr[8*bank +: 8] = {anchor_base + {4'd0, 2'(bank) < segment[1:0]}, word};
+      bank_addr[8*bank +: 8] = {1'b0, anchor_base + {3'd0, 2'(bank) < segment[1:0]}, word};
     end
   end
 
-  assign read_valid = busy;
+  // A word holds two elements, so it is read at the even one and held for the odd one.
+  assign read_valid = busy && !element[0];
   assign read_copy = active_copy;
-  assign symbol_read = busy && word == SYMBOL_WORD;
+  assign symbol_read = busy && element == SYMBOL_ELEMENT;
   assign symbol_tone = tone;
 
   // CONTROL PIPELINE
-  // Stage n follows the anchor read issued n cycles earlier, which then sits in A (1), the macro (2),
-  // capture (3), T (4), M1 to S2 (5 to 8), C1, C2 and Q (9 to 11) or the lane sum (12).
-  logic       valid_pipe [1:DEPTH];
-  logic       copy_pipe  [1:3];
-  logic [2:0] word_pipe  [1:DEPTH];
-  logic [7:0] tone_pipe  [1:DEPTH];
+  logic       valid_pipe   [1:DEPTH];
+  logic       copy_pipe    [1:3];
+  logic [3:0] element_pipe [1:DEPTH];
+  logic [6:0] tone_pipe    [1:DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,35 +144,37 @@ module vpc_seq (
 
   always_ff @(posedge clk) begin
     copy_pipe[1] <= active_copy;
-    word_pipe[1] <= word;
+    element_pipe[1] <= element;
     tone_pipe[1] <= tone;
     copy_pipe[2] <= copy_pipe[1];
     copy_pipe[3] <= copy_pipe[2];
     for (int stage = 2; stage <= DEPTH; stage++) begin
-      word_pipe[stage] <= word_pipe[stage-1];
+      element_pipe[stage] <= element_pipe[stage-1];
       tone_pipe[stage] <= tone_pipe[stage-1];
     end
   end
 
   // WEIGHT FETCH AND TAPS
+  // Row and rotation are decoded from the tone a stage before the fetch, which keeps the
+  // spacing decode out of the weight table read.
   logic [5:0] fetch_tone;
   logic [1:0] rotate;
 
-  assign fetch_tone = tone_pipe[3][5:0];
+  assign fetch_tone = tone_pipe[2][5:0];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (spacing)
       2'd1: begin
-        weight_row = {fetch_tone[2:0], 1'b0};
-        rotate = fetch_tone[4:3];
+        weight_row <= {fetch_tone[2:0], 1'b0};
+        rotate <= fetch_tone[4:3];
       end
       2'd2: begin
-        weight_row = fetch_tone[3:0];
-        rotate = fetch_tone[5:4];
+        weight_row <= fetch_tone[3:0];
+        rotate <= fetch_tone[5:4];
       end
       default: begin
-        weight_row = {fetch_tone[1:0], 2'b00};
-        rotate = fetch_tone[3:2];
+        weight_row <= {fetch_tone[1:0], 2'b00};
+        rotate <= fetch_tone[3:2];
       end
     endcase
   end
@@ -185,17 +191,18 @@ module vpc_seq (
   assign weight_rotate = rotate;
   assign transport_valid = valid_pipe[3];
   assign transport_copy = copy_pipe[3];
-  assign weight_load = valid_pipe[3] && word_pipe[3] == 3'd0;
+  assign transport_half = element_pipe[3][0];
+  assign weight_load = valid_pipe[3] && element_pipe[3] == 4'd0;
 
-  // LANE AND OUTPUT CONTROL
-  assign interp_busy = valid_pipe[4] || valid_pipe[5] || valid_pipe[6] || valid_pipe[7];
-  assign cmac_busy = valid_pipe[8] || valid_pipe[9] || valid_pipe[10];
-  assign column_select = word_pipe[8][0];
-  assign second_column = word_pipe[10][0];
-  assign row_valid = valid_pipe[11] && word_pipe[11][0];
-  assign out_row_valid = valid_pipe[12] && word_pipe[12][0];
-  assign out_row = word_pipe[12][2:1];
-  assign out_tone = tone_pipe[12];
+  // DATAPATH CONTROL
+  assign interp_busy = valid_pipe[4] || valid_pipe[5] || valid_pipe[6] || valid_pipe[7] || valid_pipe[8];
+  assign cmac_busy = valid_pipe[8] || valid_pipe[9] || valid_pipe[10] || valid_pipe[11] || valid_pipe[12];
+  assign column = element_pipe[8][1:0];
+  assign first_low = element_pipe[11][1:0] == 2'd0;
+  assign first_high = element_pipe[12][1:0] == 2'd0;
+  assign row_valid = valid_pipe[13] && element_pipe[13][1:0] == 2'd3;
+  assign row = element_pipe[13][3:2];
+  assign row_tone = tone_pipe[13];
 
   // IDLE
   logic pipeline_busy;

@@ -20,7 +20,7 @@ module vpc_slice (
   input  logic [95:0]  sym_data,
 
   output logic         out_valid,
-  output logic [7:0]   out_tone,
+  output logic [6:0]   out_tone,
   output logic [127:0] out_data,
 
   input  logic [135:0] pt_in,
@@ -34,8 +34,8 @@ module vpc_slice (
 );
 
   // CLOCKS
-  logic clk_g0;                               // lane 0
-  logic clk_g1;                               // lane 1
+  logic clk_g0;                               // interpolator
+  logic clk_g1;                               // multiply-accumulate, anchor capture and transport
   logic clk_g2;                               // weight table, sequencer, output, anchor macros
   logic clk_g3;                               // symbol buffer, registers, BIST, pass-through
   logic clk_apb;
@@ -237,18 +237,19 @@ module vpc_slice (
   logic        read_copy;
   logic [31:0] bank_addr;
   logic        symbol_read;
-  logic [7:0]  symbol_tone;
+  logic [6:0]  symbol_tone;
   logic        read_full;
   logic        transport_valid;
   logic        transport_copy;
+  logic        transport_half;
   logic        interp_busy;
   logic        cmac_busy;
-  logic        column_select;
-  logic        second_column;
+  logic [1:0]  column;
+  logic        first_low;
+  logic        first_high;
   logic        row_valid;
-  logic        out_row_valid;
-  logic [1:0]  out_row;
-  logic [7:0]  row_tone;
+  logic [1:0]  row;
+  logic [6:0]  row_tone;
 
   vpc_seq u_seq (
     .clk             (clk_g2),
@@ -265,18 +266,19 @@ module vpc_slice (
     .symbol_tone     (symbol_tone),
     .transport_valid (transport_valid),
     .transport_copy  (transport_copy),
+    .transport_half  (transport_half),
     .bank_enable     (bank_enable),
     .weight_load     (weight_load),
     .weight_row      (weight_row),
     .weight_rotate   (weight_rotate),
     .interp_busy     (interp_busy),
     .cmac_busy       (cmac_busy),
-    .column_select   (column_select),
-    .second_column   (second_column),
+    .column          (column),
+    .first_low       (first_low),
+    .first_high      (first_high),
     .row_valid       (row_valid),
-    .out_row_valid   (out_row_valid),
-    .out_row         (out_row),
-    .out_tone        (row_tone),
+    .row             (row),
+    .row_tone        (row_tone),
     .idle            (idle),
     .swap_pending    (swap_pending),
     .active_copy     (active_copy),
@@ -340,12 +342,10 @@ module vpc_slice (
   );
 
   // ANCHOR STORE
-  logic [127:0] coefficient_low;
-  logic [127:0] coefficient_high;
+  logic [127:0] coefficient;
 
   vpc_anchor u_anchor (
-    .clk_low          (clk_g0),
-    .clk_high         (clk_g1),
+    .clk_capture      (clk_g1),
     .clk_macro        (clk_g2),
     .clk_write        (clk_g3),
     .rst_n            (core_reset_n),
@@ -363,9 +363,9 @@ module vpc_slice (
     .access_rdata     (access_rdata),
     .transport_valid  (transport_valid),
     .transport_copy   (transport_copy),
+    .transport_half   (transport_half),
     .bank_enable      (bank_enable),
-    .coefficient_low  (coefficient_low),
-    .coefficient_high (coefficient_high),
+    .coefficient      (coefficient),
     .bist_hold        (bist_hold),
     .bist_select      (bist_select),
     .bist_enable      (bist_enable),
@@ -375,73 +375,48 @@ module vpc_slice (
     .macro_rdata      (anchor_rdata)
   );
 
-  // LANES
-  // Lane 0 takes columns 0 and 2 of each row, lane 1 columns 1 and 3.
-  logic [31:0]        lane0_coefficient;
-  logic [31:0]        lane1_coefficient;
-  logic signed [29:0] lane0_real;
-  logic signed [29:0] lane0_imag;
-  logic signed [29:0] lane1_real;
-  logic signed [29:0] lane1_imag;
+  // INTERPOLATOR
+  logic [31:0] interpolated;
 
-  vpc_interp u_lane0_interp (
+  vpc_interp u_interp (
     .clk          (clk_g0),
     .scan_en      (scan_en),
     .busy         (interp_busy),
     .weight       (weight),
-    .coefficient  (coefficient_low),
-    .interpolated (lane0_coefficient)
+    .coefficient  (coefficient),
+    .interpolated (interpolated)
   );
 
-  vpc_interp u_lane1_interp (
-    .clk          (clk_g1),
-    .scan_en      (scan_en),
-    .busy         (interp_busy),
-    .weight       (weight),
-    .coefficient  (coefficient_high),
-    .interpolated (lane1_coefficient)
-  );
+  // MULTIPLY-ACCUMULATE
+  logic [30:13] row_real;
+  logic [30:13] row_imag;
 
-  vpc_cmac u_lane0_cmac (
-    .clk           (clk_g0),
-    .scan_en       (scan_en),
-    .busy          (cmac_busy),
-    .column_select (column_select),
-    .second_column (second_column),
-    .coefficient   (lane0_coefficient),
-    .symbol        ({symbol[71:48], symbol[23:0]}),
-    .row_real      (lane0_real),
-    .row_imag      (lane0_imag)
-  );
-
-  vpc_cmac u_lane1_cmac (
-    .clk           (clk_g1),
-    .scan_en       (scan_en),
-    .busy          (cmac_busy),
-    .column_select (column_select),
-    .second_column (second_column),
-    .coefficient   (lane1_coefficient),
-    .symbol        ({symbol[95:72], symbol[47:24]}),
-    .row_real      (lane1_real),
-    .row_imag      (lane1_imag)
+  vpc_cmac u_cmac (
+    .clk         (clk_g1),
+    .scan_en     (scan_en),
+    .busy        (cmac_busy),
+    .column      (column),
+    .first_low   (first_low),
+    .first_high  (first_high),
+    .coefficient (interpolated),
+    .symbol      (symbol),
+    .row_real    (row_real),
+    .row_imag    (row_imag)
   );
 
   // OUTPUT
   vpc_out u_out (
-    .clk           (clk_g2),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .row_valid     (row_valid),
-    .lane0_real    (lane0_real),
-    .lane0_imag    (lane0_imag),
-    .lane1_real    (lane1_real),
-    .lane1_imag    (lane1_imag),
-    .out_row_valid (out_row_valid),
-    .out_row       (out_row),
-    .out_tone_in   (row_tone),
-    .out_valid     (out_valid),
-    .out_tone      (out_tone),
-    .out_data      (out_data)
+    .clk       (clk_g2),
+    .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
+    .row_valid (row_valid),
+    .row       (row),
+    .row_tone  (row_tone),
+    .row_real  (row_real),
+    .row_imag  (row_imag),
+    .out_valid (out_valid),
+    .out_tone  (out_tone),
+    .out_data  (out_data)
   );
 
   // PASS-THROUGH

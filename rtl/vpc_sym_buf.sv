@@ -15,7 +15,7 @@ module vpc_sym_buf (
   output logic         frame_error,
 
   input  logic         read_request,
-  input  logic [7:0]   read_tone,
+  input  logic [6:0]   read_tone,
   output logic         read_full,
   output logic [95:0]  symbol,
 
@@ -31,7 +31,7 @@ module vpc_sym_buf (
   // FILL STATE
   logic       transfer;
   logic       fill_pair;
-  logic [7:0] fill_count;                     // 0 while waiting for tone 0
+  logic [6:0] fill_count;                     // 0 while waiting for tone 0
   logic       read_pair;
   logic [1:0] full;
   logic       store;
@@ -39,20 +39,20 @@ module vpc_sym_buf (
   logic       release_pair;
 
   assign transfer = sym_valid && sym_ready;
-  assign store = transfer && (sym_first || fill_count != 8'd0);
-  assign complete = transfer && !sym_first && fill_count == 8'd255;
-  // The pair is released by the symbol read of its tone 255, three cycles before its last anchor read.
-  assign release_pair = read_request && read_tone == 8'd255;
+  assign store = transfer && (sym_first || fill_count != 7'd0);
+  assign complete = transfer && !sym_first && fill_count == 7'd127;
+  // The pair is released by the symbol read of its tone 127, eleven cycles before the tone's last element.
+  assign release_pair = read_request && read_tone == 7'd127;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_count <= 8'd0;
+      fill_count <= 7'd0;
     end else if (bist_start || complete) begin
-      fill_count <= 8'd0;
+      fill_count <= 7'd0;
     end else if (transfer && sym_first) begin
-      fill_count <= 8'd1;
+      fill_count <= 7'd1;
     end else if (store) begin
-      fill_count <= fill_count + 8'd1;
+      fill_count <= fill_count + 7'd1;
     end
   end
 
@@ -92,7 +92,7 @@ module vpc_sym_buf (
       fill_pair <= fill_pair_next;
       read_pair <= read_pair_next;
       sym_ready <= !bist_start && !bist_busy && !full_next[fill_pair_next];
-      frame_error <= transfer && (sym_first ? fill_count != 8'd0 : fill_count == 8'd0);
+      frame_error <= transfer && (sym_first ? fill_count != 7'd0 : fill_count == 7'd0);
     end
   end
 
@@ -139,11 +139,11 @@ module vpc_sym_buf (
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
       if (read_request && read_pair == pair[0]) begin
-        pair_addr[pair] <= read_tone;
+        pair_addr[pair] <= {1'b0, read_tone};
       end else if (sym_first) begin
         pair_addr[pair] <= 8'd0;
       end else begin
-        pair_addr[pair] <= fill_count;
+        pair_addr[pair] <= {1'b0, fill_count};
       end
     end
   end
