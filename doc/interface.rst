@@ -131,8 +131,9 @@ then. ``sym_ready`` may rise and fall without regard to ``sym_valid``.
 
 The symbol buffer has two pairs of SRAMs, A and B, each holding one symbol of 128
 tone vectors. They are filled alternately, starting with A after reset, and read
-by the sequencer in the same order. A pair that is full or being read cannot be
-filled, so ``sym_ready`` is low while the pair next in turn is not empty.
+by the sequencer in the same order. A pair that is full or still being read
+cannot be filled, so ``sym_ready`` is low while the pair in turn for filling is
+full.
 ``sym_ready`` is also low while the core is in reset and while memory BIST runs.
 
 Each pair is filled by counting transfers. ``sym_first`` marks tone 0.
@@ -158,7 +159,8 @@ Each pair is filled by counting transfers. ``sym_first`` marks tone 0.
      - The partial symbol is dropped, the transfer is written as tone 0 of the same pair, count 1, ``ERROR.FRAME`` set
 
 The fill state is "waiting for tone 0" after a core reset and after a BIST
-start, so transfers are discarded until the next ``sym_first``. A pair is
+start, so transfers are discarded until the next ``sym_first``. A transfer taken
+in the cycle in which a BIST start takes effect is discarded too. A pair is
 emptied once the sequencer has read its tone 127.
 
 Output
@@ -171,7 +173,12 @@ Consecutive pulses within a symbol are exactly 16 cycles apart. If the next
 symbol is full by the time tone 127 has been read, its tone 0 follows tone 127
 after exactly 16 cycles, so a sustained stream takes 2,048 cycles a symbol.
 Otherwise the sequencer waits, ``ERROR.UNDERRUN`` is set, and the gap shows as
-missing ``out_valid`` pulses. The first pulse of a symbol follows the
+missing ``out_valid`` pulses. The sequencer decides when it issues the last
+element of tone 127, 14 cycles before that tone's ``out_valid``. A next symbol
+whose last transfer comes 16 or more cycles before that ``out_valid`` therefore
+follows without a gap, and one whose last transfer comes after it follows with a
+gap. UNDERRUN is set only at the end of a symbol with RUN still set, never while
+the sequencer waits for its first symbol. The first pulse of a symbol follows the
 sequencer's start by a fixed pipeline latency of at most 32 cycles.
 
 There is no backpressure. The receiver must take every ``out_valid``.
@@ -239,7 +246,7 @@ served one at a time, in order.
      - ERROR
      - W1C
      - 0
-     - bit 0 FRAME, bit 1 UNDERRUN. Writing 1 clears a bit
+     - bit 0 FRAME, bit 1 UNDERRUN. Writing 1 clears a bit. A bit set by hardware in the cycle of the clear stays set
    * - 0x1000 + 4(4 row + tap)
      - WEIGHT
      - RW, IDLE
@@ -281,9 +288,12 @@ symbols and every pipeline stage is empty. It is set after reset.
 A SWAP write sets ``STATUS.SWAP_PENDING``. The swap takes effect in the first
 cycle in which the sequencer is between symbols: at once if it is idle or
 waiting for a symbol, otherwise between the last anchor read of the symbol in
-progress and the first anchor read of the next. In that cycle ``STATUS.ACTIVE``
-toggles and ``SWAP_PENDING`` clears. Every tone of a symbol therefore uses one
-copy. A second SWAP write while one is pending has no further effect.
+progress and the first anchor read of the next. A SWAP write that reaches the
+core in such a cycle takes effect in that cycle. ``STATUS.ACTIVE`` toggles when
+the swap takes effect, and ``SWAP_PENDING`` clears four cycles later, once the
+old copy's last word has left the capture registers. Every tone of a symbol
+therefore uses one copy. A second SWAP write while one is pending has no
+further effect.
 
 An anchor write that meets a swap cannot take place, because anchor accesses
 are refused while a swap is pending and the copies change only then. APB anchor

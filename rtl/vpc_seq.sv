@@ -83,15 +83,29 @@ module vpc_seq (
   end
 
   // SWAP
+  // The old copy's last word is still in its capture register for a few cycles after the
+  // toggle, and a shadow read would overwrite it there, so anchor accesses stay refused
+  // until that word has been transported.
+  logic       swap_waiting;
+  logic [3:0] swap_settle;
+  logic       swap_now;
+
+  assign swap_now = (swap_waiting || swap_request) && boundary;
+  assign swap_pending = swap_waiting || (|swap_settle);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap_pending <= 1'b0;
+      swap_waiting <= 1'b0;
+      swap_settle <= 4'd0;
       active_copy <= 1'b0;
-    end else if ((swap_pending || swap_request) && boundary) begin
-      swap_pending <= 1'b0;
-      active_copy <= !active_copy;
-    end else if (swap_request) begin
-      swap_pending <= 1'b1;
+    end else begin
+      swap_settle <= {swap_settle[2:0], swap_now};
+      if (swap_now) begin
+        swap_waiting <= 1'b0;
+        active_copy <= !active_copy;
+      end else if (swap_request) begin
+        swap_waiting <= 1'b1;
+      end
     end
   end
 
