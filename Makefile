@@ -1,0 +1,25 @@
+include flow/flow.mk
+
+CONFIG = signoff/vpc_slice.toml
+SIGNOFF = signoff run $(CONFIG)
+
+.PHONY: check-model bench mutants early signoff clean
+
+# MODEL
+check-model:
+	python3 model/test_vpc_model.py
+	python3 model/gen_golden.py --check
+
+# BENCH AND MUTANTS
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) --early $< --out build/signoff/early
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,71 @@
+export DESIGN_NAME = vpc_slice
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# LIBRARIES
+ANCHOR_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+SYMBOL_MACRO = RM_IHPSG13_1P_256x48_c2_bm_bist
+MACROS = $(ANCHOR_MACRO) $(SYMBOL_MACRO)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+# The kit's SRAM views state max_capacitance in farads (6.4e-14) in a library
+# whose unit is the picofarad, a limit that no load meets and that stops the
+# resizer (RSZ-0169). The flow reads copies made by flow.mk that give it as
+# 0.064 pF, the last load index of their own tables.
+export MACRO_LIB_DIR = $(WORK_HOME)/macro_lib
+SLOW_MACRO_LIBS = $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
+FAST_MACRO_LIBS = $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FAST_MACRO_LIBS)
+
+# Synthesis maps against the slow corner, where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+# The flow reads both modes' needs from one file. ABC is given the core clock
+# period directly, because that file only sources the one that states it.
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7272.7
+export ABC_AREA = 1
+
+# FLOORPLAN
+# The first core is a placeholder. floorplan.tcl sizes the real one once the
+# scan swap and buffer removal have settled the cell area.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 10
+export TARGET_UTILIZATION = 52
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/clock_muxes.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# The routability mode estimates congestion with the derated layers of
+# fastroute.tcl, where Metal2 keeps a third of its tracks, and spent fourteen
+# rounds of inflation on this block without reaching its target. The cells
+# fill a third of the free core, so a density of one half spreads them instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.50
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05

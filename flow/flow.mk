@@ -1,0 +1,88 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+FLOW_CPUS ?= 0-7
+FLOW_THREADS ?= 8
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vpc_slice/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/vpc_slice/base
+
+# Every stage runs on the same eight cores, whatever else the machine is doing.
+ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+
+RTL_FILES = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
+SETTINGS = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_PROJECT)/constraints/,flow.sdc func.sdc)
+
+# Units counted alone, one lane each
+COUNTED_MODULES = vpc_interp vpc_cmac
+
+.PHONY: synth floorplan place place-check
+
+# SRAM VIEWS
+MACRO_LIBS = $(addprefix $(FLOW_WORK)/macro_lib/,$(notdir $(wildcard \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib)))
+
+$(FLOW_WORK)/macro_lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# SYNTHESIS
+synth: $(FLOW_REPORTS)/synth_cells.txt
+
+# ORFS decides itself whether the netlist is stale, so a change of settings
+# that synthesis does not read costs only this call.
+$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(SETTINGS) $(MACRO_LIBS)
+	$(ORFS) synth
+
+# Each counted unit is synthesized alone with the same script, one lane's
+# instance of it. make -j runs them beside the whole block.
+COUNTED_NETLISTS = $(foreach module,$(COUNTED_MODULES),$(FLOW_WORK)/results/ihp-sg13g2/$(module)/lane/1_2_yosys.v)
+
+$(FLOW_WORK)/results/ihp-sg13g2/%/lane/1_2_yosys.v: $(RTL_FILES) $(SETTINGS) $(MACRO_LIBS)
+	$(ORFS) DESIGN_NAME=$* FLOW_VARIANT=lane SYNTH_INSBUF=0 $@
+
+$(FLOW_REPORTS)/synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb $(COUNTED_NETLISTS) $(FLOW_DIR)/cell_counts.py
+	python3 $(FLOW_DIR)/cell_counts.py $(FLOW_REPORTS)/synth_stat.txt \
+	  $(foreach module,$(COUNTED_MODULES),$(FLOW_WORK)/reports/ihp-sg13g2/$(module)/lane/synth_stat.txt) \
+	  > $@.part
+	mv $@.part $@
+	cat $@
+
+# FLOORPLAN
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(SETTINGS) \
+    $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl pins.tcl make_tracks.tcl fastroute.tcl)
+	$(ORFS) do-2_1_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_DIR)/clock_muxes.tcl
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/check_grid.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
+
+# PLACEMENT
+place: $(FLOW_REPORTS)/place_timing_func.txt $(FLOW_REPORTS)/place_timing_shift.txt $(FLOW_REPORTS)/3_place.png
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place do-3_place.sdc
+
+# The report script renames its output only when every check in it passed.
+$(FLOW_REPORTS)/place_timing_%.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/report_place.tcl \
+    $(FLOW_PROJECT)/constraints/%.sdc
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_$* FLOW_MODE=$*
+	test -f $@
+	cat $@
+
+$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/layout_image.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/layout_image.tcl RUN_LOG_NAME_STEM=3_image \
+	  IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen
+
+place-check: $(FLOW_RESULTS)/3_place.odb
+	CHECK_DATABASE=$< taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit \
+	  $(FLOW_PROJECT)/scripts/flow_checks/check_floorplan.tcl
