@@ -28,7 +28,12 @@ module vpc_cmac (
   logic [23:0] line;
 
   always_ff @(posedge gated_clk) begin
-    line <= symbol[24*column +: 24];
+    case (column)
+      2'd0:    line <= symbol[23:0];
+      2'd1:    line <= symbol[47:24];
+      2'd2:    line <= symbol[71:48];
+      default: line <= symbol[95:72];
+    endcase
   end
 
   // C1 PRODUCTS

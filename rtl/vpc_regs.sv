@@ -162,7 +162,11 @@ module vpc_regs (
       if (!rst_n) begin
         entry <= 64'd0;
       end else begin
-        entry[16*table_tap +: 16] <= request_wdata[15:0];
+        for (int tap = 0; tap < 4; tap++) begin
+          if (table_tap == 2'(tap)) begin
+            entry[16*tap +: 16] <= request_wdata[15:0];
+          end
+        end
       end
     end
 
@@ -179,12 +183,21 @@ module vpc_regs (
     .gated_clk   (weight_clk)
   );
 
+  logic [63:0] row_weights;
+
+  assign row_weights = weight_table[weight_row];
+
   always_ff @(posedge weight_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] tap;
       tap = 2'(bank) - weight_rotate;
       if (bank_enable[bank]) begin
-        weight[16*bank +: 16] <= weight_table[weight_row][16*tap +: 16];
+        case (tap)
+          2'd0:    weight[16*bank +: 16] <= row_weights[15:0];
+          2'd1:    weight[16*bank +: 16] <= row_weights[31:16];
+          2'd2:    weight[16*bank +: 16] <= row_weights[47:32];
+          default: weight[16*bank +: 16] <= row_weights[63:48];
+        endcase
       end else begin
         weight[16*bank +: 16] <= 16'd0;
       end
@@ -203,11 +216,19 @@ module vpc_regs (
   logic [2:0] anchor_wait;
   logic [2:0] anchor_read;
   logic [31:0] read_data;
+  logic [63:0] table_entry;
+
+  assign table_entry = weight_table[table_row];
 
   always_comb begin
     read_data = 32'd0;
     if (is_weight) begin
-      read_data = {16'd0, weight_table[table_row][16*table_tap +: 16]};
+      case (table_tap)
+        2'd0:    read_data = {16'd0, table_entry[15:0]};
+        2'd1:    read_data = {16'd0, table_entry[31:16]};
+        2'd2:    read_data = {16'd0, table_entry[47:32]};
+        default: read_data = {16'd0, table_entry[63:48]};
+      endcase
     end else begin
       case (register)
         ADDR_ID:     read_data = ID;
