@@ -1,6 +1,8 @@
 // March C- test of all twelve SRAM macros in parallel through their BIST ports.
 module vpc_mbist (
   input  logic             clk,
+  input  logic             clk_banks_low,       // compare registers of banks 0 and 1
+  input  logic             clk_banks_high,      // compare registers of banks 2 and 3
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             start,
@@ -174,7 +176,7 @@ module vpc_mbist (
     logic        compare_clk;
 
     vpc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (m < 4 ? clk_banks_low : clk_banks_high),
       .enable      (compare_valid),
       .test_enable (scan_en),
       .gated_clk   (compare_clk)

@@ -2,6 +2,8 @@
 module vpc_regs (
   input  logic        clk,
   input  logic        clk_table,
+  input  logic        clk_table_low,          // rows 0 and 1
+  input  logic        clk_table_three,        // row 3
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -148,9 +150,23 @@ module vpc_regs (
   logic [63:0] weight_table [16];             // tap t in [16t+15:16t]
   logic [15:0] row_clk;
 
+  // Rows 0 and 1 shift with the interpolator's group, row 2 with the register file and row 3
+  // with the multiply-accumulate, which keeps the four scan groups within 5% of each other.
   for (genvar row = 0; row < 16; row++) begin : g_table
+    logic row_source_clk;
+
+    if (row < 2) begin : g_low
+      assign row_source_clk = clk_table_low;
+    end else if (row == 2) begin : g_register
+      assign row_source_clk = clk;
+    end else if (row == 3) begin : g_three
+      assign row_source_clk = clk_table_three;
+    end else begin : g_table_clock
+      assign row_source_clk = clk_table;
+    end
+
     vpc_clock_gate u_gate (
-      .clk         (clk_table),
+      .clk         (row_source_clk),
       .enable      (table_write && table_row == 4'(row)),
       .test_enable (scan_en),
       .gated_clk   (row_clk[row])

@@ -196,6 +196,8 @@ module vpc_slice (
   vpc_regs u_regs (
     .clk             (clk_g3),
     .clk_table       (clk_g2),
+    .clk_table_low   (clk_g0),
+    .clk_table_three (clk_g1),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .request_valid   (request_valid),
@@ -296,21 +298,23 @@ module vpc_slice (
   logic [191:0] symbol_rdata;
 
   vpc_mbist u_mbist (
-    .clk          (clk_g3),
-    .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
-    .start        (bist_start),
-    .busy         (bist_busy),
-    .done         (bist_done),
-    .fail_macro   (bist_fail_macro),
-    .bist_hold    (bist_hold),
-    .bist_select  (bist_select),
-    .bist_enable  (bist_enable),
-    .bist_write   (bist_write),
-    .bist_addr    (bist_addr),
-    .bist_pattern (bist_pattern),
-    .anchor_rdata (anchor_rdata),
-    .symbol_rdata (symbol_rdata)
+    .clk            (clk_g3),
+    .clk_banks_low  (clk_g0),
+    .clk_banks_high (clk_g1),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .start          (bist_start),
+    .busy           (bist_busy),
+    .done           (bist_done),
+    .fail_macro     (bist_fail_macro),
+    .bist_hold      (bist_hold),
+    .bist_select    (bist_select),
+    .bist_enable    (bist_enable),
+    .bist_write     (bist_write),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .anchor_rdata   (anchor_rdata),
+    .symbol_rdata   (symbol_rdata)
   );
 
   // SYMBOL BUFFER
