@@ -1,0 +1,56 @@
+# sastamala-vpc: vectoring precoder slice
+
+`vpc_slice` is the tone-interpolated vectoring precoder slice of a G.fast
+distribution-point chip. For each tone of a 128-tone band it multiplies the
+four lines' transmit symbols by a 4x4 complex precoder matrix, interpolated
+linearly or cubically from anchor matrices held every 4, 8 or 16 tones, and
+sends one precoded 128-bit tone vector every sixteen cycles (2,048 cycles a
+symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
+(eight 256x64 for the anchor store, four 256x48 for the symbol buffer), an
+APB3 register port on its own clock, and full scan in four staggered shift
+groups.
+
+![Placed vpc_slice](runs/02_place.png)
+
+The specification is `doc/plan.rst` with the port and register detail in
+`doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
+and `doc/design_review.rst` keeps the review findings.
+
+## Status
+
+The design is **not signed off**. It has been placed, not yet given a clock
+tree or routed. Figures come from run 02 (`runs/02_first_placement.rst`) on
+commit 7763faa and the bench and mutant runs on commit a5eb82c.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock | 137.5 MHz (7.2727 ns) | placed setup WNS -0.057 ns, slow corner, ideal clocks | run 02 |
+| Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
+| Cells | about 31,000 | 35,389 without buffers, 43,917 with | run 02 synthesis |
+| Outline | near 2:1 at 52% | 2532.48 x 1266.30 um core, 51.9% | run 02 floorplan |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make place-check` |
+| Scan groups | four, within 5% | 1228, 1250, 1276, 1195 register bits (RTL count) | commit a5eb82c |
+| Scan chains | sixteen, within 5% | not stitched yet | open |
+| Shift stagger | 1.0 to 1.5 ns between groups | no clock tree yet | open |
+| Static IR drop | 2% per rail at 1.25 x peak | not analysed yet | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench pass; rest not run | open |
+
+Open items stand in `signoff/pending` with their figures.
+
+## Building
+
+The project needs the tools installed on the build machine: the `signoff`
+command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP
+SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: model self-test, bench and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` |
+| `make check-model` | reference model self-test and golden vectors |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make place` | synthesis, floorplan, scan swap, grid and placement, with placed timing per mode |
+| `make place-check` | floorplan and scan targets on the placed database |
+| `make early` | `signoff run --early` on the placed database |
+
+Build outputs go to `build/`, which is not committed.
