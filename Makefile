@@ -3,7 +3,7 @@ include flow/flow.mk
 CONFIG = signoff/vpc_slice.toml
 SIGNOFF = signoff run $(CONFIG)
 
-.PHONY: check-model bench mutants early signoff clean
+.PHONY: check-model bench mutants early fourstate signoff clean
 
 # MODEL
 check-model:
@@ -16,6 +16,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# FOUR-STATE RESET CHECK
+fourstate:
+	scripts/fourstate/run.sh
 
 # CONSTRAINTS ON THE PLACED DATABASE
 early: $(FLOW_RESULTS)/3_place.odb

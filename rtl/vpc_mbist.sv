@@ -173,10 +173,17 @@ module vpc_mbist (
   // do not toggle it, and reduce_valid qualifies what it holds.
   for (genvar m = 0; m < ANCHOR_MACROS; m++) begin : anchor_compare
     logic [63:0] difference;
+    logic        source_clk;
     logic        compare_clk;
 
+    if (m < 4) begin : g_low
+      assign source_clk = clk_banks_low;
+    end else begin : g_high
+      assign source_clk = clk_banks_high;
+    end
+
     vpc_clock_gate u_gate (
-      .clk         (m < 4 ? clk_banks_low : clk_banks_high),
+      .clk         (source_clk),
       .enable      (compare_valid),
       .test_enable (scan_en),
       .gated_clk   (compare_clk)
