@@ -1,3 +1,6 @@
+`ifndef VPC_REF_PKG_SV
+`define VPC_REF_PKG_SV
+
 package vpc_ref_pkg;
 
   localparam int TONES = 128;
@@ -102,3 +105,5 @@ package vpc_ref_pkg;
   endfunction
 
 endpackage
+
+`endif

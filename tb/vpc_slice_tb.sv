@@ -86,15 +86,15 @@ module vpc_slice_tb;
   int errors = 0;
   real core_period = 7.2727;
   real apb_phase = 0.0;
-  longint cyc = 0;                     // core_clk rising edges since time 0
+  longint core_cycle = 0;              // core_clk rising edges since time 0
   longint core_negedges = 0;
   bit core_checks = 1'b0;
   bit apb_checks = 1'b0;
 
   // REGISTER AND MEMORY MODEL
   bit run = 1'b0;
-  longint run_set_cyc = -1000;
-  longint run_clear_cyc = -1000;
+  longint run_set_cycle = -1000;
+  longint run_clear_cycle = -1000;
   logic [1:0] spacing_code = 2'd0;
   bit cubic = 1'b0;
   weight_table_t weights;
@@ -103,7 +103,7 @@ module vpc_slice_tb;
   bit active = 1'b0;
   bit swap_pending = 1'b0;
   bit bist_running = 1'b0;
-  longint bist_start_cyc = 0;
+  longint bist_start_cycle = 0;
   bit bist_done = 1'b0;
   bit frame_value = 1'b0;
   bit frame_known = 1'b1;
@@ -112,6 +112,9 @@ module vpc_slice_tb;
   int core_resets = 0;
   real core_rise_time = -1000.0;
   real core_fall_time = -1000.0;
+  real core_edge_time = -1000.0;
+  longint core_rise_cycle = -1000;
+  bit core_rise_clean = 1'b0;          // the release did not coincide with a clock edge
   real apb_fall_time = -1000.0;
   longint ready_hold_until = 0;
 
@@ -123,21 +126,21 @@ module vpc_slice_tb;
   symbol_t fill_tones;
   int fill_count = 0;                  // 0 while waiting for tone 0
   symbol_t full_tones [4];
-  longint full_cyc [4];
+  longint full_cycle [4];
   int full_head = 0;
   int full_count = 0;
   symbol_t current_tones;
   output_t expected;
   bit data_checked = 1'b0;
   bit in_symbol = 1'b0;
-  int cur_tone = 0;
-  longint last_pulse_cyc = -1000;
+  int current_tone = 0;
+  longint last_pulse_cycle = -1000;
   real last_pulse_time = 0.0;
   longint wait_since = 0;
   int symbols_started = 0;
   int symbols_done = 0;
   int symbols_checked = 0;
-  longint tone0_cyc [64];
+  longint tone0_cycle [64];
   real tone0_time [64];
 
   // SYMBOL SOURCE
@@ -146,6 +149,7 @@ module vpc_slice_tb;
     logic random;                      // data drawn when the tone is offered
     logic [95:0] data;
     logic [15:0] gap;                  // idle cycles ahead of the tone
+    logic [31:0] hold;                 // not offered before this core cycle
   } tone_item_t;
   tone_item_t source_queue [$];
   tone_item_t held_item;
@@ -193,9 +197,9 @@ module vpc_slice_tb;
   endfunction
 
   function automatic bit is_mapped(input logic [13:0] address);
-    logic [13:0] a;
-    a = word_address(address);
-    return a <= ADDRESS_ERROR || is_weight(a) || is_anchor(a);
+    logic [13:0] aligned;
+    aligned = word_address(address);
+    return aligned <= ADDRESS_ERROR || is_weight(aligned) || is_anchor(aligned);
   endfunction
 
   function automatic logic [13:0] weight_address(input int row, input int tap);
@@ -229,9 +233,9 @@ module vpc_slice_tb;
       return UNKNOWN;
     if (run)
       return 0;
-    if (in_symbol && cur_tone < TONES - 1)
+    if (in_symbol && current_tone < TONES - 1)
       return 0;
-    if (in_symbol || cyc - last_pulse_cyc <= TONE_CYCLES || cyc - run_clear_cyc <= 48)
+    if (in_symbol || core_cycle - last_pulse_cycle <= TONE_CYCLES || core_cycle - run_clear_cycle <= 48)
       return UNKNOWN;
     return 1;
   endfunction
@@ -241,7 +245,7 @@ module vpc_slice_tb;
       return UNKNOWN;
     if (!swap_pending)
       return 0;
-    if (in_symbol && cur_tone < TONES - 8)
+    if (in_symbol && current_tone < TONES - 8)
       return 1;
     return UNKNOWN;
   endfunction
@@ -252,7 +256,7 @@ module vpc_slice_tb;
       return UNKNOWN;
     if (!bist_running)
       return 0;
-    if (cyc - bist_start_cyc < 2000)
+    if (core_cycle - bist_start_cycle < 2000)
       return 1;
     return UNKNOWN;
   endfunction
@@ -271,25 +275,25 @@ module vpc_slice_tb;
 
   // PSLVERR PREDICTION
   function automatic int predict_error(input bit write, input logic [13:0] address, input logic [31:0] data);
-    logic [13:0] a;
+    logic [13:0] aligned;
     int verdict;
-    a = word_address(address);
+    aligned = word_address(address);
     verdict = 0;
     if (!core_rst_n)
       return 1;
-    if (!is_mapped(a))
+    if (!is_mapped(aligned))
       return 1;
-    if (write && (a == ADDRESS_ID || a == ADDRESS_STATUS))
+    if (write && (aligned == ADDRESS_ID || aligned == ADDRESS_STATUS))
       return 1;
-    if (write && a == ADDRESS_MODE && data[1:0] == 2'd3)
+    if (write && aligned == ADDRESS_MODE && data[1:0] == 2'd3)
       return 1;
     if ($realtime - core_rise_time < 5.0 * APB_PERIOD)
       verdict = UNKNOWN;
-    if (write && (a == ADDRESS_MODE || is_weight(a) || (a == ADDRESS_BIST && data[0])))
+    if (write && (aligned == ADDRESS_MODE || is_weight(aligned) || (aligned == ADDRESS_BIST && data[0])))
       verdict = merge(verdict, not_state(idle_state()));
-    if (write && (a == ADDRESS_BIST || a == ADDRESS_CTRL) && data[0])
+    if (write && (aligned == ADDRESS_BIST || aligned == ADDRESS_CTRL) && data[0])
       verdict = merge(verdict, bist_state());
-    if (is_anchor(a)) begin
+    if (is_anchor(aligned)) begin
       verdict = merge(verdict, pending_state());
       verdict = merge(verdict, bist_state());
     end
@@ -298,24 +302,24 @@ module vpc_slice_tb;
 
   // EXPECTED READ DATA
   function automatic void expected_read(input logic [13:0] address, output logic [31:0] value, output logic [31:0] mask);
-    logic [13:0] a;
+    logic [13:0] aligned;
     int idle;
     int pending;
     int busy;
     int anchor;
     int element;
-    a = word_address(address);
+    aligned = word_address(address);
     value = '0;
     mask = '1;
-    if (a == ADDRESS_ID) begin
+    if (aligned == ADDRESS_ID) begin
       value = ID_VALUE;
-    end else if (a == ADDRESS_CTRL) begin
+    end else if (aligned == ADDRESS_CTRL) begin
       value[0] = run;
       mask[0] = !inflight_to(ADDRESS_CTRL);
-    end else if (a == ADDRESS_MODE) begin
+    end else if (aligned == ADDRESS_MODE) begin
       value[1:0] = spacing_code;
       value[4] = cubic;
-    end else if (a == ADDRESS_STATUS) begin
+    end else if (aligned == ADDRESS_STATUS) begin
       idle = idle_state();
       pending = pending_state();
       busy = bist_state();
@@ -325,23 +329,23 @@ module vpc_slice_tb;
       value[3] = busy == 1;
       mask[0] = idle != UNKNOWN;
       mask[1] = pending != UNKNOWN;
-      mask[2] = pending == 0;
+      mask[2] = pending != UNKNOWN;
       mask[3] = busy != UNKNOWN;
-    end else if (a == ADDRESS_BIST) begin
+    end else if (aligned == ADDRESS_BIST) begin
       busy = bist_state();
       value[0] = busy == 1;
       value[1] = bist_done && busy == 0;
       mask[1:0] = busy == UNKNOWN ? 2'b00 : 2'b11;
-    end else if (a == ADDRESS_ERROR) begin
+    end else if (aligned == ADDRESS_ERROR) begin
       value[0] = frame_value;
       value[1] = underrun_value;
       mask[0] = frame_known;
       mask[1] = underrun_known;
-    end else if (is_weight(a)) begin
-      value[15:0] = weights[(a - ADDRESS_WEIGHT) / 16][((a - ADDRESS_WEIGHT) / 4) % 4];
-    end else if (is_anchor(a)) begin
-      anchor = (a - ADDRESS_ANCHOR) / 64;
-      element = ((a - ADDRESS_ANCHOR) / 4) % 16;
+    end else if (is_weight(aligned)) begin
+      value[15:0] = weights[(aligned - ADDRESS_WEIGHT) / 16][((aligned - ADDRESS_WEIGHT) / 4) % 4];
+    end else if (is_anchor(aligned)) begin
+      anchor = (aligned - ADDRESS_ANCHOR) / 64;
+      element = ((aligned - ADDRESS_ANCHOR) / 4) % 16;
       value = copies[!active][anchor][element];
       if (!anchor_known[!active][anchor][element] || pending_state() != 0)
         mask = '0;
@@ -371,8 +375,8 @@ module vpc_slice_tb;
 
   function automatic void model_core_reset();
     run = 1'b0;
-    run_set_cyc = -1000;
-    run_clear_cyc = -1000;
+    run_set_cycle = -1000;
+    run_clear_cycle = -1000;
     spacing_code = 2'd0;
     cubic = 1'b0;
     /*verilator unroll_disable*/
@@ -390,54 +394,54 @@ module vpc_slice_tb;
     underrun_known = 1'b1;
     empty_buffer();
     in_symbol = 1'b0;
-    last_pulse_cyc = -1000;
+    last_pulse_cycle = -1000;
     core_resets++;
   endfunction
 
   function automatic void apply_write(input logic [13:0] address, input logic [31:0] data);
-    logic [13:0] a;
+    logic [13:0] aligned;
     int anchor;
     int element;
-    a = word_address(address);
-    if (a == ADDRESS_CTRL) begin
+    aligned = word_address(address);
+    if (aligned == ADDRESS_CTRL) begin
       if (data[0] && !run)
-        run_set_cyc = cyc;
+        run_set_cycle = core_cycle;
       if (!data[0] && run)
-        run_clear_cyc = cyc;
+        run_clear_cycle = core_cycle;
       run = data[0];
-    end else if (a == ADDRESS_MODE) begin
+    end else if (aligned == ADDRESS_MODE) begin
       spacing_code = data[1:0];
       cubic = data[4];
-    end else if (a == ADDRESS_SWAP) begin
+    end else if (aligned == ADDRESS_SWAP) begin
       if (data[0]) begin
-        if (in_symbol && (cur_tone < 4 || cur_tone > TONES - 16))
-          fail($sformatf("bench: SWAP written at tone %0d, too close to a boundary", cur_tone));
+        if (in_symbol && (current_tone < 4 || current_tone > TONES - 16))
+          fail($sformatf("bench: SWAP written at tone %0d, too close to a boundary", current_tone));
         swap_pending = 1'b1;
       end
-    end else if (a == ADDRESS_BIST) begin
+    end else if (aligned == ADDRESS_BIST) begin
       if (data[0]) begin
         bist_running = 1'b1;
-        bist_start_cyc = cyc;
+        bist_start_cycle = core_cycle;
         bist_done = 1'b0;
         empty_buffer();
         forget_anchors();
       end
-    end else if (a == ADDRESS_ERROR) begin
+    end else if (aligned == ADDRESS_ERROR) begin
       if (data[0]) begin
         frame_value = 1'b0;
         frame_known = 1'b1;
       end
       if (data[1]) begin
         underrun_value = 1'b0;
-        underrun_known = !(in_symbol && cur_tone >= TONES - 4);
+        underrun_known = !(in_symbol && current_tone >= TONES - 4);
       end
-    end else if (is_weight(a)) begin
-      weights[(a - ADDRESS_WEIGHT) / 16][((a - ADDRESS_WEIGHT) / 4) % 4] = data[15:0];
-    end else if (is_anchor(a)) begin
+    end else if (is_weight(aligned)) begin
+      weights[(aligned - ADDRESS_WEIGHT) / 16][((aligned - ADDRESS_WEIGHT) / 4) % 4] = data[15:0];
+    end else if (is_anchor(aligned)) begin
       if (swap_pending)
         apply_swap();
-      anchor = (a - ADDRESS_ANCHOR) / 64;
-      element = ((a - ADDRESS_ANCHOR) / 4) % 16;
+      anchor = (aligned - ADDRESS_ANCHOR) / 64;
+      element = ((aligned - ADDRESS_ANCHOR) / 4) % 16;
       copies[!active][anchor][element] = data;
       anchor_known[!active][anchor][element] = 1'b1;
     end
@@ -445,37 +449,37 @@ module vpc_slice_tb;
 
   // An access cut by an APB reset may or may not have reached the core.
   function automatic void note_aborted(input bit write, input logic [13:0] address, input logic [31:0] data);
-    logic [13:0] a;
-    a = word_address(address);
+    logic [13:0] aligned;
+    aligned = word_address(address);
     if (!write)
       return;
-    if (is_anchor(a)) begin
-      anchor_known[!active][(a - ADDRESS_ANCHOR) / 64][((a - ADDRESS_ANCHOR) / 4) % 16] = 1'b0;
-    end else if (a == ADDRESS_ERROR) begin
+    if (is_anchor(aligned)) begin
+      anchor_known[!active][(aligned - ADDRESS_ANCHOR) / 64][((aligned - ADDRESS_ANCHOR) / 4) % 16] = 1'b0;
+    end else if (aligned == ADDRESS_ERROR) begin
       if (data[0])
         frame_known = 1'b0;
       if (data[1])
         underrun_known = 1'b0;
-    end else if (is_weight(a) || a == ADDRESS_MODE) begin
+    end else if (is_weight(aligned) || aligned == ADDRESS_MODE) begin
       if (idle_state() != 0)
         fail("bench: an accepted write was cut by the APB reset");
-    end else if (a != ADDRESS_ID && a != ADDRESS_STATUS && is_mapped(a)) begin
+    end else if (aligned != ADDRESS_ID && aligned != ADDRESS_STATUS && is_mapped(aligned)) begin
       fail("bench: a control write was cut by the APB reset");
     end
   endfunction
 
   // Reads that settle a state the bench could not predict.
   function automatic void resolve_read(input logic [13:0] address, input logic [31:0] data);
-    logic [13:0] a;
-    a = word_address(address);
-    if (a == ADDRESS_STATUS) begin
+    logic [13:0] aligned;
+    aligned = word_address(address);
+    if (aligned == ADDRESS_STATUS) begin
       if (swap_pending && pending_state() == UNKNOWN && !data[1])
         apply_swap();
       if (bist_running && bist_state() == UNKNOWN && !data[3]) begin
         bist_running = 1'b0;
         bist_done = 1'b1;
       end
-    end else if (a == ADDRESS_BIST) begin
+    end else if (aligned == ADDRESS_BIST) begin
       if (bist_running && bist_state() == UNKNOWN && !data[0]) begin
         bist_running = 1'b0;
         bist_done = 1'b1;
@@ -655,7 +659,9 @@ module vpc_slice_tb;
     #(length);
     core_rst_n = 1'b1;
     core_rise_time = $realtime;
-    ready_hold_until = cyc + 8;
+    core_rise_cycle = core_cycle;
+    core_rise_clean = $realtime != core_edge_time;
+    ready_hold_until = core_cycle + 8;
   endtask
 
   task automatic apb_reset_pulse(input real length);
@@ -665,8 +671,16 @@ module vpc_slice_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  // A first pulse lets the synchronized resets rise and fall once. A synchronizer flop that
+  // powers up low gives no falling edge, and registers on gated clocks then miss their reset.
   task automatic power_up(input real core_length, input real apb_length);
     #0.5;
+    fork
+      core_reset_pulse(CORE_RESET_MINIMUM);
+      apb_reset_pulse(APB_RESET_MINIMUM);
+    join
+    wait_core(4);
+    wait_apb(4);
     fork
       core_reset_pulse(core_length);
       apb_reset_pulse(apb_length);
@@ -711,10 +725,10 @@ module vpc_slice_tb;
       symbols_checked++;
     end
     in_symbol = 1'b1;
-    cur_tone = 0;
-    last_pulse_cyc = cyc;
+    current_tone = 0;
+    last_pulse_cycle = core_cycle;
     last_pulse_time = $realtime;
-    tone0_cyc[symbols_started % 64] = cyc;
+    tone0_cycle[symbols_started % 64] = core_cycle;
     tone0_time[symbols_started % 64] = $realtime - core_period / 2.0;
     symbols_started++;
     check_tone_data(0);
@@ -722,7 +736,7 @@ module vpc_slice_tb;
 
   function automatic void enter_wait();
     in_symbol = 1'b0;
-    wait_since = cyc;
+    wait_since = core_cycle;
     if (inflight_to(ADDRESS_CTRL)) begin
       if (!(underrun_known && underrun_value))
         underrun_known = 1'b0;
@@ -734,9 +748,9 @@ module vpc_slice_tb;
 
   function automatic longint start_deadline();
     longint start;
-    start = full_cyc[full_head];
-    if (run_set_cyc > start)
-      start = run_set_cyc;
+    start = full_cycle[full_head];
+    if (run_set_cycle > start)
+      start = run_set_cycle;
     if (wait_since > start)
       start = wait_since;
     return start + 48;
@@ -744,33 +758,33 @@ module vpc_slice_tb;
 
   function automatic void score_output();
     longint since;
-    since = cyc - last_pulse_cyc;
+    since = core_cycle - last_pulse_cycle;
     if (in_symbol) begin
       if (since < TONE_CYCLES) begin
         if (out_valid)
-          fail($sformatf("out_valid %0d cycles after tone %0d", since, cur_tone));
-      end else if (cur_tone < TONES - 1) begin
+          fail($sformatf("out_valid %0d cycles after tone %0d", since, current_tone));
+      end else if (current_tone < TONES - 1) begin
         if (!out_valid) begin
-          fail($sformatf("tone %0d of symbol %0d missing", cur_tone + 1, symbols_started - 1));
+          fail($sformatf("tone %0d of symbol %0d missing", current_tone + 1, symbols_started - 1));
           enter_wait();
         end else begin
-          cur_tone++;
-          if (out_tone !== 7'(cur_tone))
-            fail($sformatf("out_tone %0d, expected %0d", out_tone, cur_tone));
-          check_tone_data(cur_tone);
-          last_pulse_cyc = cyc;
+          current_tone++;
+          if (out_tone !== 7'(current_tone))
+            fail($sformatf("out_tone %0d, expected %0d", out_tone, current_tone));
+          check_tone_data(current_tone);
+          last_pulse_cycle = core_cycle;
           last_pulse_time = $realtime;
-          if (cur_tone == TONES - 1)
+          if (current_tone == TONES - 1)
             symbols_done++;
         end
-      end else if (full_count > 0 && run && !inflight_to(ADDRESS_CTRL) && full_cyc[full_head] + TONE_CYCLES <= last_pulse_cyc) begin
+      end else if (full_count > 0 && run && !inflight_to(ADDRESS_CTRL) && full_cycle[full_head] + TONE_CYCLES <= last_pulse_cycle) begin
         if (!out_valid) begin
           fail($sformatf("gap after symbol %0d although the next one was full", symbols_started - 1));
           enter_wait();
         end else begin
           start_symbol();
         end
-      end else if (full_count > 0 && (run || inflight_to(ADDRESS_CTRL)) && full_cyc[full_head] <= last_pulse_cyc) begin
+      end else if (full_count > 0 && (run || inflight_to(ADDRESS_CTRL)) && full_cycle[full_head] <= last_pulse_cycle) begin
         if (out_valid)
           start_symbol();
         else
@@ -783,13 +797,13 @@ module vpc_slice_tb;
     end else if (out_valid) begin
       if (full_count == 0)
         fail("out_valid with no full symbol");
-      else if (!run && !inflight_to(ADDRESS_CTRL) && cyc - run_clear_cyc > 48)
+      else if (!run && !inflight_to(ADDRESS_CTRL) && core_cycle - run_clear_cycle > 48)
         fail("symbol started while RUN is clear");
       else
         start_symbol();
-    end else if (run && full_count > 0 && cyc > start_deadline()) begin
+    end else if (run && full_count > 0 && core_cycle > start_deadline()) begin
       fail($sformatf("symbol %0d not started", symbols_started));
-      wait_since = cyc;
+      wait_since = core_cycle;
     end
   endfunction
 
@@ -800,7 +814,12 @@ module vpc_slice_tb;
         fail("sym_ready high in core reset");
       return;
     end
-    if (cyc < ready_hold_until)
+    if (core_rise_clean && core_cycle - core_rise_cycle <= 2) begin
+      if (sym_ready !== 1'b0)
+        fail($sformatf("sym_ready high %0d edges after core_rst_n rose", core_cycle - core_rise_cycle));
+      return;
+    end
+    if (core_cycle < ready_hold_until)
       return;
     busy = bist_state();
     if (busy == 1) begin
@@ -808,7 +827,7 @@ module vpc_slice_tb;
         fail("sym_ready high while BIST runs");
       return;
     end
-    if (busy == UNKNOWN || (in_symbol && cur_tone >= TONES - 4))
+    if (busy == UNKNOWN || (in_symbol && current_tone >= TONES - 4))
       return;
     if (sym_ready !== ((full_count + int'(in_symbol)) < 2))
       fail($sformatf("sym_ready %b with %0d full and %0d in progress", sym_ready, full_count, in_symbol));
@@ -836,7 +855,7 @@ module vpc_slice_tb;
           fail("a tone was taken while both pairs were busy");
         slot = (full_head + full_count) % 4;
         full_tones[slot] = fill_tones;
-        full_cyc[slot] = cyc + 1;
+        full_cycle[slot] = core_cycle + 1;
         full_count++;
         fill_count = 0;
       end
@@ -854,8 +873,10 @@ module vpc_slice_tb;
     return value;
   endfunction
 
-  always @(posedge core_clk)
-    cyc++;
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_time = $realtime;
+  end
 
   always @(negedge core_clk) begin
     logic [135:0] pattern;
@@ -890,7 +911,7 @@ module vpc_slice_tb;
     if (!holding) begin
       if (source_queue.size() > 0 && source_queue[0].gap > 0) begin
         source_queue[0].gap = source_queue[0].gap - 16'd1;
-      end else if (source_queue.size() > 0) begin
+      end else if (source_queue.size() > 0 && core_cycle >= longint'(source_queue[0].hold)) begin
         held_item = source_queue.pop_front();
         if (held_item.random)
           held_item.data = random_tone();
@@ -966,6 +987,7 @@ module vpc_slice_tb;
     tone_item_t item;
     item.random = 1'b1;
     item.data = '0;
+    item.hold = '0;
     for (int tone = 0; tone < count; tone++) begin
       item.first = mark_first && tone == 0;
       item.gap = 16'(tone == 0 ? gap : spread);
@@ -975,6 +997,17 @@ module vpc_slice_tb;
 
   task automatic send_symbol(input int gap = 0, input int spread = 0);
     send_random(TONES, 1'b1, gap, spread);
+  endtask
+
+  // The tone is offered so that it transfers at the given rising edge, with sym_ready high there.
+  task automatic send_tone_at(input longint rising_edge);
+    tone_item_t item;
+    item.first = 1'b0;
+    item.random = 1'b1;
+    item.data = '0;
+    item.gap = '0;
+    item.hold = 32'(rising_edge - 1);
+    source_queue.push_back(item);
   endtask
 
   task automatic wait_core(input int cycles);
@@ -1001,7 +1034,7 @@ module vpc_slice_tb;
   endtask
 
   task automatic wait_tone(input int symbol, input int tone);
-    while (symbols_started <= symbol || (symbols_started == symbol + 1 && in_symbol && cur_tone < tone))
+    while (symbols_started <= symbol || (symbols_started == symbol + 1 && in_symbol && current_tone < tone))
       @(negedge core_clk);
   endtask
 
@@ -1125,7 +1158,7 @@ module vpc_slice_tb;
     // throughput and power window
     worst = 0;
     for (int symbol = base + 1; symbol < base + 6; symbol++) begin
-      interval = tone0_cyc[symbol % 64] - tone0_cyc[(symbol - 1) % 64];
+      interval = tone0_cycle[symbol % 64] - tone0_cycle[(symbol - 1) % 64];
       if (interval != 2048)
         fail($sformatf("symbol %0d started %0d cycles after the previous one", symbol, interval));
       if (interval > worst)
@@ -1252,6 +1285,7 @@ module vpc_slice_tb;
         item.random = 1'b0;
         item.data = tones[tone];
         item.gap = '0;
+        item.hold = '0;
         source_queue.push_back(item);
       end
       set_run(1'b1);
@@ -1300,7 +1334,7 @@ module vpc_slice_tb;
     expect_read(weight_address(3, 2), 32'h0);
     write_register(ADDRESS_CTRL, 32'h0, 0);
     wait_idle();
-    write_register(ADDRESS_ERROR, 32'h3, 0);
+    expect_read(ADDRESS_ERROR, 32'h0);
 
     // MODE
     for (int code = 0; code < 3; code++)
@@ -1562,7 +1596,7 @@ module vpc_slice_tb;
     expect_read(ADDRESS_ERROR, 32'h0);
 
     // IDLE stays clear until the last tone is out, so STATUS is read at a sweep of phases
-    for (int offset = 0; offset < 33; offset += 3) begin
+    for (int offset = 0; offset < 40; offset += 2) begin
       base = symbols_started;
       send_symbol();
       set_run(1'b1);
@@ -1574,7 +1608,7 @@ module vpc_slice_tb;
       read_register(ADDRESS_STATUS, value);
       wait_idle();
     end
-    expect_checked(15);
+    expect_checked(24);
   endtask
 
   // TEST BIST
@@ -1810,6 +1844,7 @@ module vpc_slice_tb;
 
   // TEST FRAMING
   task automatic test_framing();
+    longint last_pulse;
     int base;
 
     prepare_table(16, 1'b1);
@@ -1877,6 +1912,28 @@ module vpc_slice_tb;
     write_register(ADDRESS_ERROR, 32'h2, 0);
     expect_read(ADDRESS_ERROR, 32'h0);
 
+    // a last transfer 16 cycles ahead of tone 127 is in time, one after it is late
+    send_symbol();
+    wait_full(1);
+    send_random(TONES - 1);
+    set_run(1'b1);
+    wait_tone(base + 4, 0);
+    last_pulse = tone0_cycle[(base + 4) % 64] + (TONES - 1) * TONE_CYCLES;
+    send_tone_at(last_pulse - TONE_CYCLES);
+    wait_tone(base + 5, 0);
+    if (tone0_cycle[(base + 5) % 64] != last_pulse + TONE_CYCLES)
+      fail("a symbol full 16 cycles ahead of the last pulse did not follow at once");
+    send_random(TONES - 1);
+    last_pulse = tone0_cycle[(base + 5) % 64] + (TONES - 1) * TONE_CYCLES;
+    send_tone_at(last_pulse + 1);
+    wait_done(base + 7);
+    if (tone0_cycle[(base + 6) % 64] <= last_pulse + TONE_CYCLES)
+      fail("a symbol full after the last pulse followed without a gap");
+    set_run(1'b0);
+    wait_idle();
+    expect_read(ADDRESS_ERROR, 32'h2);
+    write_register(ADDRESS_ERROR, 32'h2, 0);
+
     // both pairs busy holds sym_ready low
     repeat (3) begin
       send_symbol();
@@ -1886,10 +1943,10 @@ module vpc_slice_tb;
     if (source_queue.size() != TONES - 1 || !holding)
       fail("bench: the third symbol was not held back");
     set_run(1'b1);
-    wait_done(base + 7);
+    wait_done(base + 10);
     set_run(1'b0);
     wait_idle();
-    expect_checked(7);
+    expect_checked(10);
   endtask
 
   // TEST PASSTHROUGH
