@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who read only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. R1 to R10 are the findings of that review. S1 to S6 came from a second
-review of the plan against the requirements. Every fix is in vpc_slice design
+review of the plan against the requirements. L1 to L7 came from the same kind
+of review of the plan after the first synthesis moved it to one lane. Every fix is in vpc_slice design
 plan or in Interface of vpc_slice, and no requirement was eased.
 
 .. list-table::
@@ -154,6 +155,61 @@ plan or in Interface of vpc_slice, and no requirement was eased.
        clock-tree stage.
      - Capture hold run with the four scan clocks aligned, 0.15 ns of skew
        between them and D-pin hold checks on, at both corners
+
+   * - L1
+     - One lane, after a swap at a symbol boundary: a shadow read accepted in
+       the cycle after ``STATUS.ACTIVE`` toggles reloads the capture register
+       of the old active macro before row 3 of tone 127 has been transported
+       from it.
+     - medium
+     - Fixed in the RTL and the specification. ``SWAP_PENDING`` stays set,
+       and anchor accesses refused, for four cycles after the toggle. The
+       copy select already travels with each read.
+     - ``test=swap`` with anchor reads retried across many boundaries
+   * - L2
+     - One lane: if the accumulate kept bits 13 and 14 of a row only in its
+       first stage, the next row would overwrite them before rounding.
+     - medium
+     - None needed. The RTL carries bits 13 and 14 into the second stage
+       beside the carry. The plan's text was made exact.
+     - ``test=golden`` and ``test=spacing``, every tone against the model
+   * - L3
+     - The moment the sequencer decides on a gap at a symbol end, and when
+       UNDERRUN is set, were not stated.
+     - low
+     - Fixed in the specification ("Output"). The decision is taken when the
+       last element of tone 127 issues, 14 cycles before its ``out_valid``.
+     - ``test=framing`` at 16 cycles and after the pulse
+   * - L4
+     - "``sym_ready`` is low while the pair next in turn is not empty"
+       deadlocks after tone 0 of a pair.
+     - low
+     - Fixed in the specification: low while the pair in turn for filling is
+       full or still being read.
+     - ``test=framing``
+   * - L5
+     - No outcome for a transfer in the cycle of a BIST start, for a W1C clear
+       meeting a hardware set, or for a SWAP reaching the core at a boundary.
+     - low
+     - Fixed in the specification. The transfer is discarded, the hardware
+       set wins, and the swap takes effect in that cycle.
+     - ``test=bist``, ``test=framing``, ``test=swap``
+   * - L6
+     - One lane leaves the first group assignment unbalanced (G0 about 22%
+       under the mean).
+     - low
+     - Fixed in the RTL by moving whole arrays: the BIST compare registers of
+       banks 0 and 1 to G0 and of banks 2 and 3 to G1, weight rows 0 to 3 to
+       G0, G0, G3 and G1.
+     - Group count of the synthesized netlist in the chain script
+   * - L7
+     - The 27 mW of anchor reads in the peak estimate assumed a read every
+       cycle. One lane reads every second cycle (13.6 mW). The channel track
+       count used 0.42 um where the platform's tracks are 0.48 um.
+     - low
+     - Estimates corrected in the plan. Both only made the margins
+       pessimistic or optimistic by a few percent.
+     - Sign-off power and global-route overflow
 
 The first review also worked through the element order, lane split, tap rotation
 and band-edge anchors at every spacing, the release of the symbol pairs and the

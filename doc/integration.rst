@@ -51,7 +51,7 @@ Data interfaces
 ---------------
 
 - The output has no backpressure. The IFFT side must take every ``out_valid``,
-  which comes at most once every 8 ``core_clk`` cycles and 256 times a symbol.
+  which comes at most once every 16 ``core_clk`` cycles and 128 times a symbol.
 - A sustained stream takes 2,048 cycles a symbol, which fits the 2,860 cycles
   of the 20.8 us symbol period.
 - The pass-through has exactly two ``core_clk`` stages, so ``pt_out`` follows

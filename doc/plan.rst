@@ -428,14 +428,15 @@ The anchor columns take 2 x 784.48 = 1,569 um of the width, which leaves
 896 um between them, and about 820 um of it is placeable after the macro
 keep-outs. Six macro rows of 118.78 um and three 80 um channels stack to
 953 um at each side edge, which leaves about 280 um of height for the
-pass-through band and the edge margins. An 80 um channel holds about 190
-tracks on each of Metal3 and Metal5 (0.42 um pitch), against 160 to 225 nets
-at a channel's mouth (estimate).
+pass-through band and the edge margins. An 80 um channel holds about 166
+tracks on each of Metal3 and Metal5 (the platform's 0.48 um track pitch),
+against 160 to 225 nets at a channel's mouth (estimate), so a crowded mouth
+spills onto Metal5, which it shares with the straps.
 
 The first synthesis of two lanes gave about 57,300 cells without buffers,
-of which each interpolator took about 16,300. A generic synthesis of the one
-lane (Yosys, Booth multipliers, no scan) gives about 25,400 cells, 4,887 of
-them flops. Scan adds 11 to 13% of area, and the clock tree and repair 15 to
+of which each interpolator took about 16,300. The flow's synthesis of one lane
+gives 35,389 cells without buffers and 43,917 with them, 4,891 of them flops
+(run 02), and the placed core is 2,532 x 1,266 um at 51.9%. Scan adds 11 to 13% of area, and the clock tree and repair 15 to
 20%.
 
 Shift stagger
@@ -452,9 +453,11 @@ At the nominal port offsets the stagger script therefore requires 1.15 to
 IR drop
 ~~~~~~~
 
-The functional peak is estimated at 65 mW at the typical corner, of which
-27 mW are anchor reads. At 1.2 V and 1.25 times the peak this is
-65 x 1.25 / 1.2 = 68 mA per rail, or about 14 mA per tap. The limit at that
+The functional peak is estimated at 65 mW at the typical corner. That figure
+counted 27 mW of anchor reads at one read of four macros every cycle. One lane
+reads every second cycle (13.6 mW), so the estimate is pessimistic by about
+13 mW. At 1.2 V and 1.25 times the 65 mW peak this is 65 x 1.25 / 1.2 = 68 mA
+per rail, or about 14 mA per tap. The limit at that
 load is 2% of 1.2 V = 24 mV. Static drop scales with current, so the same limit
 is 1.6% (19.2 mV) at the peak itself, which is what sign-off measures over the
 marked window. The grid's drop at 14 mA a tap is estimated at under 10 mV.
@@ -471,14 +474,14 @@ Figures from runs
      - Now
      - Taken from
    * - Cell count
-     - 25,400 at one lane, without buffers or scan
-     - First synthesis
+     - 35,389 without buffers, 43,917 with them
+     - Run 02
    * - Cell area and outline
-     - 0.55 mm2, 2,465 x 1,233 um (estimate)
-     - First synthesis
-   * - Flops per group and chain length
-     - To be filled from the first synthesis
-     - First synthesis with scan
+     - 0.636 mm2 after scan swap, 2,532.48 x 1,266.30 um at 51.9%
+     - Run 02
+   * - Register bits per group
+     - 1228, 1250, 1276, 1195 (G3 with the APB flops)
+     - RTL count at commit a5eb82c
    * - Tap positions
      - To be filled at RTL freeze
      - First IR map
