@@ -67,7 +67,8 @@
       "+test=bist",
       "+test=resets",
       "+test=framing",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,13 +43,24 @@ module vpc_slice_tb;
   logic out_valid;
   logic [6:0] out_tone;
   logic [127:0] out_data;
-  logic [135:0] pt_in = '0;
+  logic [135:0] pt_in;
   logic [135:0] pt_out;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scan_clk = 4'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+
+  // The master follows the clock that the APB port takes, which is scan_clk[3] in test mode.
+  logic bus_clk;
+
+  assign bus_clk = test_mode ? scan_clk[3] : apb_clk;
+
+  // pass-through source of each mode
+  logic [135:0] pt_core_in = '0;
+  logic [135:0] pt_scan_in = '0;
+
+  assign pt_in = test_mode ? pt_scan_in : pt_core_in;
 
   vpc_slice dut (
     .core_clk   (core_clk),
@@ -509,7 +520,7 @@ module vpc_slice_tb;
     apb_wdata <= write ? data : 32'($urandom);
 
     // first access cycle is always a wait state
-    @(negedge apb_clk);
+    @(negedge bus_clk);
     cycles = 2;
     if (!apb_rst_n) begin
       aborted = 1'b1;
@@ -518,7 +529,7 @@ module vpc_slice_tb;
         fail($sformatf("access to %h completed without a wait state", address));
       apb_enable <= 1'b1;
       forever begin
-        @(negedge apb_clk);
+        @(negedge bus_clk);
         cycles++;
         if (!apb_rst_n) begin
           aborted = 1'b1;
@@ -536,13 +547,15 @@ module vpc_slice_tb;
         end
       end
     end
-    if (!aborted && cycles > 12)
+    // The 12-cycle limit is given for apb_clk against core_clk. In test mode both sides run on
+    // scan_clk[3], so only the hang limit applies there.
+    if (!aborted && !test_mode && cycles > 12)
       fail($sformatf("access to %h took %0d apb_clk cycles", address, cycles));
     last_access_cycles = cycles;
 
     // back to idle, with junk on the bus
     if (!aborted)
-      @(negedge apb_clk);
+      @(negedge bus_clk);
     apb_sel <= 1'b0;
     apb_enable <= 1'b0;
     apb_write <= 1'($urandom);
@@ -565,9 +578,9 @@ module vpc_slice_tb;
     logic [31:0] end_value;
     logic [31:0] end_mask;
 
-    @(negedge apb_clk);
+    @(negedge bus_clk);
     while (!apb_rst_n)
-      @(negedge apb_clk);
+      @(negedge bus_clk);
     start_prediction = predict_error(write, address, data);
     expected_read(address, start_value, start_mask);
     start_resets = core_resets;
@@ -632,7 +645,7 @@ module vpc_slice_tb;
     requests++;
     -> request_event;
     while (replies != requests)
-      @(negedge apb_clk);
+      @(negedge bus_clk);
   endtask
 
   task automatic write_register(input logic [13:0] address, input logic [31:0] data, input int expect_error = ANY);
@@ -882,17 +895,19 @@ module vpc_slice_tb;
     logic [135:0] pattern;
     core_negedges++;
 
-    // pass-through
-    if (core_negedges >= 3) begin
-      pt_checks++;
-      if (pt_out !== pt_history[1])
-        fail($sformatf("pt_out %h, expected %h", pt_out, pt_history[1]));
+    // pass-through, driven from the scan side in test mode
+    if (!test_mode) begin
+      if (core_negedges >= 3) begin
+        pt_checks++;
+        if (pt_out !== pt_history[1])
+          fail($sformatf("pt_out %h, expected %h", pt_out, pt_history[1]));
+      end
+      pattern = pass_pattern();
+      pt_history[1] = pt_history[0];
+      pt_history[0] = pattern;
+      pt_core_in <= pattern;
+      scan_in <= 16'($urandom);
     end
-    pattern = pass_pattern();
-    pt_history[1] = pt_history[0];
-    pt_history[0] = pattern;
-    pt_in <= pattern;
-    scan_in <= 16'($urandom);
 
     // A reset that falls on this very edge has not reached the outputs yet.
     if (core_checks && $realtime != core_fall_time) begin
@@ -934,7 +949,7 @@ module vpc_slice_tb;
   end
 
   // APB IDLE MONITOR
-  always @(negedge apb_clk) begin
+  always @(negedge bus_clk) begin
     if (apb_checks && $realtime != apb_fall_time) begin
       if (apb_slverr === 1'b1 && apb_ready !== 1'b1)
         fail("apb_slverr high while apb_ready is low");
@@ -942,6 +957,41 @@ module vpc_slice_tb;
         fail("apb_ready high in APB reset");
       if (!apb_active && apb_ready !== 1'b0)
         fail("apb_ready high outside an access");
+    end
+  end
+
+  // SCAN CLOCKS
+  // The four scan clocks pulse together, as the test controller drives them for capture.
+  bit scan_running = 1'b0;
+  int scan_edges = 0;                  // scan_clk[3] pulses in test mode
+  longint scan_checks = 0;
+  logic [135:0] scan_history [2];
+
+  initial begin
+    forever begin
+      wait (scan_running);
+      #(APB_PERIOD / 2.0);
+      scan_clk = 4'hf;
+      #(APB_PERIOD / 2.0);
+      scan_clk = 4'h0;
+    end
+  end
+
+  always @(negedge scan_clk[3]) begin
+    logic [135:0] pattern;
+    if (test_mode) begin
+      scan_edges++;
+      if (scan_edges >= 3) begin
+        scan_checks++;
+        if (pt_out !== scan_history[1])
+          fail($sformatf("test mode: pt_out %h, expected %h", pt_out, scan_history[1]));
+      end
+      if ($isunknown(scan_out))
+        fail($sformatf("test mode: scan_out %b", scan_out));
+      pattern = pass_pattern();
+      scan_history[1] = scan_history[0];
+      scan_history[0] = pattern;
+      pt_scan_in <= pattern;
     end
   end
 
@@ -1015,7 +1065,7 @@ module vpc_slice_tb;
   endtask
 
   task automatic wait_apb(input int cycles);
-    repeat (cycles) @(negedge apb_clk);
+    repeat (cycles) @(negedge bus_clk);
   endtask
 
   task automatic wait_source_empty();
@@ -1475,6 +1525,9 @@ module vpc_slice_tb;
     int last;
     int base;
     int differing;
+    int tries;
+    int settling;
+    bit previous;
 
     // swap while idle, from the power-up contents of the copies
     last = last_anchor(16, 1'b1);
@@ -1550,6 +1603,65 @@ module vpc_slice_tb;
     set_run(1'b0);
     wait_idle();
     expect_checked(7);
+
+    // two different tables, one in each copy
+    random_anchors();
+    load_anchors(0, last);
+    swap_when_idle();
+    random_anchors();
+    load_anchors(0, last);
+
+    // Anchor reads are retried from tone 123 until one is taken. The first try moves one apb_clk
+    // period later at every boundary, so the accepted read sweeps the cycles after the toggle,
+    // where a read taken too early would overwrite the old copy's last word of tone 127.
+    base = symbols_started;
+    repeat (25)
+      send_symbol();
+    set_run(1'b1);
+    for (int boundary = 0; boundary < 12; boundary++) begin
+      wait_tone(base + boundary, 60);
+      write_register(ADDRESS_SWAP, 32'h1, 0);
+      wait_tone(base + boundary, 123);
+      wait_apb(boundary);
+      tries = 0;
+      do begin
+        read_register(anchor_address(boundary % 4, (5 * boundary) % 14), value);
+        tries++;
+      end while (reply_error && tries < 40);
+      if (reply_error)
+        fail("no anchor read taken after the swap");
+    end
+
+    // STATUS polled across the toggle at the same sweep of phases. ACTIVE toggles four cycles
+    // before SWAP_PENDING clears, and a read lands in that window at some boundary.
+    settling = 0;
+    for (int boundary = 12; boundary < 24; boundary++) begin
+      wait_tone(base + boundary, 60);
+      write_register(ADDRESS_SWAP, 32'h1, 0);
+      previous = active;
+      wait_tone(base + boundary, 123);
+      wait_apb(boundary - 12);
+      tries = 0;
+      do begin
+        read_register(ADDRESS_STATUS, value);
+        tries++;
+        if (value[2] != previous && value[1])
+          settling++;
+        if (value[2] == previous && !value[1])
+          fail($sformatf("STATUS %h: the swap was lost", value));
+      end while (value[2] == previous && tries < 40);
+      while (value[1] && tries < 40) begin
+        read_register(ADDRESS_STATUS, value);
+        tries++;
+      end
+    end
+    $display("%0d STATUS reads saw ACTIVE toggled with SWAP_PENDING set", settling);
+    if (settling == 0)
+      fail("no STATUS read saw ACTIVE toggled with SWAP_PENDING still set");
+    wait_done(base + 25);
+    set_run(1'b0);
+    wait_idle();
+    expect_checked(32);
   endtask
 
   // TEST RUNSTOP
@@ -1974,6 +2086,91 @@ module vpc_slice_tb;
       fail($sformatf("only %0d pass-through checks", pt_checks));
   endtask
 
+  // TEST TESTMODE
+  task automatic test_testmode();
+    logic [135:0] held;
+    logic [135:0] pattern;
+
+    // state for the test-mode reset to clear
+    send_random(2, 1'b0);
+    wait_source_empty();
+    wait_core(4);
+    expect_read(ADDRESS_ERROR, 32'h1);
+    write_register(weight_address(6, 2), 32'h1234, 0);
+    set_mode(8, 1'b1);
+
+    // Switch while core_clk and apb_clk are both low, so that no group sees a stray edge.
+    core_checks = 1'b0;
+    @(negedge apb_clk);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b1;
+    scan_in = '0;
+    scan_running = 1'b1;
+
+    // resets from the ports
+    fork
+      core_reset_pulse(CORE_RESET_MINIMUM);
+      apb_reset_pulse(APB_RESET_MINIMUM);
+    join
+    wait_apb(6);
+    expect_read(ADDRESS_ID, ID_VALUE);
+    expect_read(ADDRESS_STATUS, 32'h1);
+    expect_read(ADDRESS_ERROR, 32'h0);
+    expect_read(ADDRESS_MODE, 32'h0);
+    expect_read(weight_address(6, 2), 32'h0);
+
+    // weight rows of every group
+    random_weights();
+    load_weights();
+    for (int row = 0; row < 16; row++)
+      for (int tap = 0; tap < 4; tap++)
+        expect_read(weight_address(row, tap), {16'h0, drawn_weights[row][tap]});
+
+    // MODE
+    for (int code = 0; code < 3; code++)
+      for (int cubic_mode = 0; cubic_mode < 2; cubic_mode++) begin
+        set_mode(4 << code, 1'(cubic_mode));
+        expect_read(ADDRESS_MODE, {27'h0, 1'(cubic_mode), 2'b00, 2'(code)});
+      end
+    write_register(ADDRESS_MODE, 32'h3, 1);
+    expect_read(ADDRESS_MODE, 32'h12);
+
+    // CTRL
+    set_run(1'b1);
+    expect_read(ADDRESS_CTRL, 32'h1);
+    expect_read(ADDRESS_STATUS, 32'h0);
+    write_register(weight_address(9, 1), 32'h5555, 1);
+    set_run(1'b0);
+    expect_read(ADDRESS_CTRL, 32'h0);
+    wait_idle();
+
+    // ERROR
+    write_register(ADDRESS_ERROR, 32'hffff_ffff, 0);
+    expect_read(ADDRESS_ERROR, 32'h0);
+
+    // core_clk alone moves nothing
+    scan_running = 1'b0;
+    #(APB_PERIOD + 1.0);
+    held = pt_out;
+    repeat (40) begin
+      @(negedge core_clk);
+      if (pt_out !== held)
+        fail($sformatf("test mode: pt_out moved to %h on core_clk", pt_out));
+      pattern = pass_pattern();
+      scan_history[0] = pattern;
+      pt_scan_in <= pattern;
+    end
+
+    // the groups kept their contents
+    scan_running = 1'b1;
+    for (int row = 0; row < 16; row++)
+      expect_read(weight_address(row, row % 4), {16'h0, drawn_weights[row][row % 4]});
+    expect_read(ADDRESS_MODE, 32'h12);
+    if (scan_checks < 500)
+      fail($sformatf("only %0d pass-through checks in test mode", scan_checks));
+  endtask
+
   // MAIN
   initial begin
     real watchdog;
@@ -2029,6 +2226,7 @@ module vpc_slice_tb;
       "resets": test_resets();
       "framing": test_framing();
       "passthrough": test_passthrough();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(40);

@@ -1,0 +1,41 @@
+Runs of vpc_slice
+=================
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner in ``func``, hold is the fast corner, and area is the standard-cell
+area without macros. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 16 10 10 10 10 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - 91b8d74
+     - synthesis, two lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,476,962 with ABC buffers
+   * - 02
+     - 7763faa
+     - placement, one lane
+     - -0.057
+     - -0.096
+     - -0.211 (ideal clocks)
+     - -
+     - -
+     - 635,778 after scan swap
+
+Records: ``01_first_synthesis.rst`` (the lane decision) and
+``02_first_placement.rst``.
