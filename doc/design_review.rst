@@ -164,8 +164,12 @@ plan or in Interface of vpc_slice, and no requirement was eased.
      - medium
      - Fixed in the RTL and the specification. ``SWAP_PENDING`` stays set,
        and anchor accesses refused, for four cycles after the toggle. The
-       copy select already travels with each read.
-     - ``test=swap`` with anchor reads retried across many boundaries
+       copy select already travels with each read. The bench later showed
+       that in this RTL a read accepted in the first cycle after the toggle
+       reloads the capture register on the same edge that transports the last
+       word, so the hold is margin rather than the only protection.
+     - ``test=swap``: anchor reads retried across 12 boundaries with every
+       tone checked, and STATUS polled across the toggle
    * - L2
      - One lane: if the accumulate kept bits 13 and 14 of a row only in its
        first stage, the next row would overwrite them before rounding.
