@@ -51,11 +51,21 @@ foreach launch {0 1 2} {
 }
 
 # The functional D input of a scan flop is not selected while shifting, and
-# capture uses aligned clocks, so its hold check from an earlier group is cut.
-# The scan data and enable pins keep theirs. The Liberty gives D no scan
-# enable condition, which is why case analysis alone does not remove it.
+# scan_en holds every clock gate open through SCE, so a gate's GATE input is
+# not used either. Capture uses aligned clocks. The hold check into these
+# inputs from an earlier group is therefore cut. The scan data and enable pins
+# keep theirs. The Liberty gives D no scan enable condition, which is why case
+# analysis alone does not remove it.
+set gate_group {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  foreach start [get_fanin -to [get_pins [get_full_name $gate]/CLK] -startpoints_only -flat] {
+    if {[regexp {^scan_clk\[(\d)\]$} [get_full_name $start] -> group]} {
+      dict lappend gate_group $group [get_pins [get_full_name $gate]/GATE]
+    }
+  }
+}
 foreach capture {1 2 3} {
-  set functional_inputs {}
+  set functional_inputs [expr {[dict exists $gate_group $capture] ? [dict get $gate_group $capture] : {}}]
   foreach pin [all_registers -clock scan_clk$capture -data_pins] {
     if {[get_property $pin lib_pin_name] eq "D"} {
       lappend functional_inputs $pin

@@ -39,7 +39,7 @@ def main():
         counts[name] = count(path)
         print(summary(name, counts[name]))
 
-    # One lane fewer: the whole block less one lane's units
+    # The whole block less one lane's units
     if len(counts) > 1:
         whole, *lane = counts.values()
         fewer = dict(whole)
@@ -47,7 +47,7 @@ def main():
             for cell, (number, area) in unit.items():
                 have = fewer.get(cell, (0, 0.0))
                 fewer[cell] = (have[0] - number, have[1] - area)
-        print(summary("one lane", fewer))
+        print(summary("less a lane", fewer))
 
 
 if __name__ == "__main__":

@@ -57,10 +57,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-# The routability mode estimates congestion with the derated layers of
-# fastroute.tcl, where Metal2 keeps a third of its tracks, and spent fourteen
-# rounds of inflation on this block without reaching its target. The cells
-# fill a third of the free core, so a density of one half spreads them instead.
+# The routability mode never reached its target here (a quarter of its tiles
+# stayed over) and added two minutes, and a trial global route of its
+# placement overflowed as much as one without it. The cells fill a third of
+# the free core, so a density of one half spreads them instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.50
 export SKIP_REPORT_METRICS = 1

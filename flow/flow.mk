@@ -33,9 +33,9 @@ $(FLOW_WORK)/macro_lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # SYNTHESIS
 synth: $(FLOW_REPORTS)/synth_cells.txt
 
-# ORFS decides itself whether the netlist is stale, so a change of settings
-# that synthesis does not read costs only this call.
+# ORFS does not see a change of config.mk, so synthesis starts afresh here.
 $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(SETTINGS) $(MACRO_LIBS)
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
 	$(ORFS) synth
 
 # Each counted unit is synthesized alone with the same script, one lane's
@@ -43,6 +43,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(SETTINGS) $(MACRO_LIBS)
 COUNTED_NETLISTS = $(foreach module,$(COUNTED_MODULES),$(FLOW_WORK)/results/ihp-sg13g2/$(module)/lane/1_2_yosys.v)
 
 $(FLOW_WORK)/results/ihp-sg13g2/%/lane/1_2_yosys.v: $(RTL_FILES) $(SETTINGS) $(MACRO_LIBS)
+	rm -f $(FLOW_WORK)/results/ihp-sg13g2/$*/lane/1_*
 	$(ORFS) DESIGN_NAME=$* FLOW_VARIANT=lane SYNTH_INSBUF=0 $@
 
 $(FLOW_REPORTS)/synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb $(COUNTED_NETLISTS) $(FLOW_DIR)/cell_counts.py

@@ -16,16 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # drawn.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 158.76 -spacing 77.38 -offset 34.02 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 158.76 -spacing 77.38 -offset 35.91 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -spacing 27.8 -offset 13.6
 
 # The rail stacks are kept two cuts wide, because a stack as wide as the
 # TopMetal1 strap would take 10 um of Metal2 to Metal4 tracks at every row.
-# Each Metal5 strap lies on a rail of its own net (an odd number of rows
-# between VDD and VSS), and that rail joins it directly, since the strap
-# blocks its stack to TopMetal1.
+# Each Metal5 strap runs midway between two rails. Over a rail it would block
+# that rail's stacks, and joining the two along their length puts a wall of
+# vias across every vertical track of Metal2 to Metal4, which a trial global
+# route showed as overflow at every strap.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID

@@ -90,7 +90,7 @@ proc path_line {path} {
 }
 
 set report [open $report_file.part w]
-puts $report "Placed timing, mode $mode, estimated placement parasitics, ideal clocks\n"
+puts $report "Placed timing, mode $mode, estimated placement parasitics, ideal clocks (flow/report_place.tcl)\n"
 
 if {$mode eq "func"} {
   puts $report [format "Setup at slow: WNS %.3f ns, TNS %.3f ns" \
