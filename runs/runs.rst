@@ -37,5 +37,15 @@ area without macros. A dash means the stage was not reached.
      - -
      - 635,778 after scan swap
 
-Records: ``01_first_synthesis.rst`` (the lane decision) and
-``02_first_placement.rst``.
+   * - 03
+     - bd3c952
+     - placement, one lane, balanced groups
+     - -0.352
+     - -2.316
+     - -0.208 (ideal clocks)
+     - 5,598 (trial)
+     - -
+     - 634,000 after scan swap
+
+Records: ``01_first_synthesis.rst`` (the lane decision),
+``02_first_placement.rst`` and ``03_placement_grid_fix.rst``.

@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![Placed vpc_slice](runs/02_place.png)
+![Placed vpc_slice](runs/03_place.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -19,23 +19,29 @@ and `doc/design_review.rst` keeps the review findings.
 ## Status
 
 The design is **not signed off**. It has been placed, not yet given a clock
-tree or routed. Figures come from run 02 (`runs/02_first_placement.rst`) on
-commit 7763faa and the bench and mutant runs on commit a5eb82c.
+tree or routed in the committed flow. Figures come from run 03
+(`runs/03_placement_grid_fix.rst`), the CI run on commit bd3c952, unless the
+row says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | placed setup WNS -0.057 ns, slow corner, ideal clocks | run 02 |
+| Core clock | 137.5 MHz (7.2727 ns) | placed setup WNS -0.352 ns, TNS -2.316 ns, slow corner, ideal clocks (5% allowance -0.36 ns) | run 03 |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 35,389 without buffers, 43,917 with | run 02 synthesis |
-| Outline | near 2:1 at 52% | 2532.48 x 1266.30 um core, 51.9% | run 02 floorplan |
+| Cells | about 31,000 | 35,171 without buffers, 43,668 with | run 03 synthesis |
+| Outline | near 2:1 at 52% | 2532.48 x 1266.30 um core, 51.9% | run 03 floorplan |
 | Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make place-check` |
 | Scan groups | four, within 5% | 1228, 1250, 1276, 1195 register bits (RTL count) | commit a5eb82c |
-| Scan chains | sixteen, within 5% | not stitched yet | open |
-| Shift stagger | 1.0 to 1.5 ns between groups | no clock tree yet | open |
-| Static IR drop | 2% per rail at 1.25 x peak | not analysed yet | open |
-| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench pass; rest not run | open |
+| Scan chains | sixteen, within 5% | not stitched in the committed flow | open |
+| Shift stagger | 1.0 to 1.5 ns between groups | no clock tree in the committed flow | open |
+| Static IR drop | 2% per rail at 1.25 x peak | not analysed | open |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% lines and branches, 26 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` |
+| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench, coverage and mutants pass, the early run passes; the full run has not been made | open |
 
-Open items stand in `signoff/pending` with their figures.
+The full sign-off run needs a routed database, so `signoff/pending` has no
+rows yet. Checks that `signoff` does not make are the project's own scripts:
+`make place-check` (floorplan and scan targets), `make fourstate` (no unknown
+control output after reset, Icarus) and `scripts/stagger/check_stagger.tcl`
+(shift stagger, for the clock-tree database).
 
 ## Building
 
@@ -52,5 +58,6 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make place` | synthesis, floorplan, scan swap, grid and placement, with placed timing per mode |
 | `make place-check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make fourstate` | four-state reset check in Icarus |
 
 Build outputs go to `build/`, which is not committed.
