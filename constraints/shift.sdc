@@ -51,28 +51,32 @@ foreach launch {0 1 2} {
 }
 
 # The functional D input of a scan flop is not selected while shifting, and
-# scan_en holds every clock gate open through SCE, so a gate's GATE input is
-# not used either. Capture uses aligned clocks. The hold check into these
-# inputs from an earlier group is therefore cut. The scan data and enable pins
-# keep theirs. The Liberty gives D no scan enable condition, which is why case
-# analysis alone does not remove it.
-set gate_group {}
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
-  foreach start [get_fanin -to [get_pins [get_full_name $gate]/CLK] -startpoints_only -flat] {
-    if {[regexp {^scan_clk\[(\d)\]$} [get_full_name $start] -> group]} {
-      dict lappend gate_group $group [get_pins [get_full_name $gate]/GATE]
-    }
+# capture uses aligned clocks, so its hold check from an earlier group is cut.
+# The Liberty gives D no scan enable condition, which is why case analysis
+# alone does not remove it. Two more kinds of pin get the same cut. scan_en
+# holds every clock gate open through SCE, so GATE is not used, and test_mode
+# holds every SRAM disabled, so its functional inputs are not used either.
+# The scan data and enable pins keep their checks.
+set gate_enables {}
+foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] -filter "lib_pin_name == CLK"] {
+  set gate [get_cells -of_objects $clock_pin]
+  foreach clock [get_property $clock_pin clocks] {
+    dict lappend gate_enables [get_name $clock] [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
   }
 }
 foreach capture {1 2 3} {
-  set functional_inputs [expr {[dict exists $gate_group $capture] ? [dict get $gate_group $capture] : {}}]
+  set unused_inputs {}
   foreach pin [all_registers -clock scan_clk$capture -data_pins] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend functional_inputs $pin
+    if {[get_property $pin lib_pin_name] eq "D"
+        || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend unused_inputs $pin
     }
   }
+  if {[dict exists $gate_enables scan_clk$capture]} {
+    lappend unused_inputs {*}[dict get $gate_enables scan_clk$capture]
+  }
   for {set launch 0} {$launch < $capture} {incr launch} {
-    set_false_path -hold -from [get_clocks scan_clk$launch] -to $functional_inputs
+    set_false_path -hold -from [get_clocks scan_clk$launch] -to $unused_inputs
   }
 }
 

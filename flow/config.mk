@@ -66,6 +66,25 @@ export PLACE_DENSITY = 0.50
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+# The chains are stitched and the clock gates split on the placed database,
+# just before the tree is built. Timing is repaired in the hook after the
+# tree, once the port budgets have been set again from the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+# The layer adjustments of fastroute.tcl are set at the floorplan and kept in
+# the database. Setup reads worse on global-route parasitics than after
+# extraction, and repair there is slow, so timing is repaired after the tree
+# only.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Fill cells are placed before detailed routing, and FILL_CELLS is left empty
+# so that the stock step after it adds none.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl
+export FILL_CELLS =

@@ -20,7 +20,7 @@ SETTINGS = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_PROJECT)/constraints/,flow.s
 # Units counted alone, one lane each
 COUNTED_MODULES = vpc_interp vpc_cmac
 
-.PHONY: synth floorplan place place-check
+.PHONY: synth floorplan place place-check cts route final scan-check
 
 # SRAM VIEWS
 MACRO_LIBS = $(addprefix $(FLOW_WORK)/macro_lib/,$(notdir $(wildcard \
@@ -87,3 +87,53 @@ $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/layout_imag
 place-check: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DATABASE=$< taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit \
 	  $(FLOW_PROJECT)/scripts/flow_checks/check_floorplan.tcl
+
+# STAGE REPORTS
+# Timing in both modes with propagated clocks, on the tree, the global route
+# and the final database.
+define stage_report
+$(FLOW_REPORTS)/$(1)_timing_%.txt: $(FLOW_RESULTS)/$(1).odb $(FLOW_DIR)/report_timing.tcl \
+    $(FLOW_DIR)/clock_report.tcl $(FLOW_PROJECT)/constraints/%.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_report_$$* \
+	  FLOW_MODE=$$* REPORT_STAGE=$(1)
+endef
+$(foreach stage,4_cts 5_1_grt 6_final,$(eval $(call stage_report,$(stage))))
+stage_reports = $(foreach mode,func shift,$(FLOW_REPORTS)/$(1)_timing_$(mode).txt)
+
+# CLOCK TREE
+cts: $(call stage_reports,4_cts) $(FLOW_REPORTS)/4_cts.png
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constraints/flow.sdc \
+    $(addprefix $(FLOW_DIR)/,pre_cts.tcl scan_groups.tcl scan_stitch.tcl clock_gate_split.tcl \
+      clock_report.tcl post_cts.tcl shift_hold.tcl) $(FLOW_PROJECT)/constraints/shift.sdc
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb $(call stage_reports,5_1_grt)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/fastroute.tcl
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/fill.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)/6_final.png
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+
+# LAYOUT PICTURES
+$(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.odb $(FLOW_DIR)/layout_image.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/layout_image.tcl RUN_LOG_NAME_STEM=$*_image \
+	  IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen
+
+# SCAN CHAINS
+scan-check: $(FLOW_RESULTS)/6_final.odb
+	CHECK_DATABASE=$< taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit \
+	  $(FLOW_PROJECT)/scripts/scan/check_chains.tcl

@@ -1,6 +1,6 @@
 include = "signoff/vpc_slice.limits.toml"
 design = "design.json"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/vpc_slice/base/1_2_yosys.v"
@@ -13,6 +13,50 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# NETLIST
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "apb_addr is a byte address of 32-bit registers, and its two low bits are ignored"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and the sixteen chains are stitched on the placed database, which also wires the scan_in and scan_out gates"
+
+# CROSSINGS
+# In shift the reset synchronizers are bypassed from their ports and every
+# flop shifts through its scan mux, so this mode is taken on its reason.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "apb_rst_n", "u_apb.request_level", "u_apb.acknowledge_level"]
+reason = "test_mode takes both resets straight from their ports and the scan clocks replace core_clk and apb_clk, so no crossing is live while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_apb.u_core_reset_sync.stage1"]
+reason = "the APB side sees the core reset port through its own two-flop synchronizer and refuses accesses while it is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_level", "u_apb.acknowledge_level"]
+reason = "four-phase handshake, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_apb.held_rdata", "u_apb.held_error"]
+reason = "address, data and response are held stable from before their level rises until the synchronized level has been seen on the other side"
 
 # MODES
 [[mode]]

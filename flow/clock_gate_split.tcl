@@ -1,0 +1,67 @@
+# Every clock gate is split into copies that each drive at most eight sinks,
+# placed among them. A gate that drives a whole register array sits above its
+# own subtree and reaches its CLK pin about 1 ns before the flops at the slow
+# corner, which is outside the 0.4 ns that every clock pin of a group must
+# keep from the group's mean. A copy at the leaves is one gate delay early.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set leaf_size 8
+
+proc center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+# Halves at the median of the wider side until each part fits under one gate.
+proc bisect {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set parts [expr {([llength $points] + $size - 1) / $size}]
+  set half [expr {($parts / 2) * $size}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [bisect [lrange $sorted $half end] $size]]
+}
+
+set gates [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $gate_master ? $inst : [continue]} }]
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [center $iterm] : [continue]} }]
+  set clusters [bisect $loads $leaf_size]
+  set index 0
+  foreach cluster $clusters {
+    set xs [lmap point $cluster { lindex $point 0 }]
+    set ys [lmap point $cluster { lindex $point 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+    incr copies
+  }
+}
+puts "Clock gates: [llength $gates] split into [expr {[llength $gates] + $copies}]"

@@ -1,0 +1,33 @@
+# LOAD
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# SHIFT HOLD
+# The tree's own repair runs on the functional constraints. In shift the scan
+# ports and the APB inputs meet group 3 late in the test controller's window,
+# so hold is repaired once more on the shift constraints. Both modes' port
+# budgets name a reference pin, which OpenSTA can't replace, so this runs in
+# a session of its own.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+
+# The symbol handshake inputs are left to the functional repair. Padded here,
+# sym_valid lost 0.28 ns of its 2.9 ns functional budget at the input clock
+# gate.
+set_false_path -hold -from [get_ports {sym_valid sym_first}]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/4_cts.odb
