@@ -47,5 +47,16 @@ area without macros. A dash means the stage was not reached.
      - -
      - 634,000 after scan swap
 
+   * - 04
+     - working branch of 3d1749f
+     - clock tree, global route stopped
+     - -0.108
+     - -0.247
+     - -0.137 (shift, fast)
+     - 5,047 to 7,854 GCells, not converging
+     - -
+     - -
+
 Records: ``01_first_synthesis.rst`` (the lane decision),
-``02_first_placement.rst`` and ``03_placement_grid_fix.rst``.
+``02_first_placement.rst``, ``03_placement_grid_fix.rst`` and
+``04_scan_and_clock_tree.rst``.
