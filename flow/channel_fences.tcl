@@ -17,16 +17,13 @@ proc seed_channel {name} {
   if {[regexp {^u_anchor\.u_bank(\d)_copy\d\.} $name -> bank]} {
     return $bank
   }
-  if {[regexp {^u_anchor\.(?:g_capture|macro_addr|macro_enable|macro_write|read_return)\[(\d)\]} $name -> macro]} {
+  if {[regexp {^u_anchor\.(?:g_capture|read_return)\[(\d)\]} $name -> macro]} {
     return [expr {$macro / 2}]
   }
   if {[regexp {^u_mbist\.anchor_compare\[(\d)\]\.} $name -> macro]} {
     return [expr {$macro / 2}]
   }
   if {[regexp {^u_sym_buf\.u_pair(\d)_} $name -> pair]} {
-    return [expr {4 + $pair}]
-  }
-  if {[regexp {^u_sym_buf\.capture\[(\d)\]} $name -> pair]} {
     return [expr {4 + $pair}]
   }
   if {[regexp {^u_mbist\.symbol_compare\[(\d)\]\.} $name -> macro]} {
@@ -60,6 +57,52 @@ foreach inst [$block getInsts] {
     dict set ::stop $inst 1
   }
 }
+
+# REGISTERS NEXT TO ONE MACRO PAIR
+# Synthesis renames register arrays (macro_addr[1][19] drives bank 3,
+# macro_enable[0] bank 3, and every symbol capture register is named
+# capture[0]), so the registers that drive a channel's macros, through the
+# test-mode gating, or take their read data are found by connection.
+proc macro_channels {net direction depth} {
+  set channels {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::seed $inst] && [[$inst getMaster] isBlock]} {
+      lappend channels [dict get $::seed $inst]
+    } elseif {$depth > 0 && ![dict exists $::stop $inst]} {
+      foreach next [$inst getITerms] {
+        set onward [expr {$direction eq "out" ? [$next isOutputSignal] : [$next isInputSignal]}]
+        if {$onward && [$next getNet] ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend channels {*}[macro_channels [$next getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $channels]
+}
+
+set connected_registers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $::seed $inst] || ![dict exists $::stop $inst] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set channels {}
+  foreach {pin direction} {Q out D in} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend channels {*}[macro_channels [$iterm getNet] $direction 2]
+    }
+  }
+  set channels [lsort -unique $channels]
+  if {[llength $channels] == 1} {
+    dict set ::seed $inst [lindex $channels 0]
+    incr connected_registers
+  }
+}
+puts "Registers joined to the macros of one channel: $connected_registers"
 
 # CHANNELS REACHED THROUGH LOGIC
 # A gate joins a channel when every register or macro in its fan-in and

@@ -50,7 +50,7 @@ set ::mouth_buffers 0
 
 # A buffer sits just outside its channel's open end, level with the pins it
 # serves, so that their wires leave the channel straight.
-proc buffer_at_mouth {net channel iterms} {
+proc buffer_at_mouth {net channel iterms {buffer_cell sg13g2_buf_2}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [lindex $::channels $channel] x0 y0 x1 y1
   set x [expr {$x0 < $::core_middle ? $x1 + 5 * $dbu : $x0 - 10 * $dbu}]
@@ -60,7 +60,7 @@ proc buffer_at_mouth {net channel iterms} {
     set y [expr {$y + $pin_y}]
   }
   set y [expr {min(max($y / [llength $iterms], $y0 + 2 * $dbu), $y1 - 2 * $dbu)}]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
     -load_pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name channel_mouth_[incr ::mouth_buffers]
@@ -116,6 +116,67 @@ proc signal_nets {} {
   lmap net [[ord::get_db_block] getNets] {
     expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] ? $net : [continue]}
   }
+}
+
+# CLOCK NETS
+# Run once the tree is built, with ::mouth_clock_nets set. The tree builder
+# splits its levels by position alone, so one of its buffers can drive leaves
+# in two channels of a column, or reach a channel from the band above it.
+# Such a net is given a buffer at the mouth of each channel that it leaves
+# or enters across a macro, before the trees are balanced, so that the
+# balance measures it. A net that enters a channel from the centre already
+# runs through the mouth and is left alone.
+proc across_macros {channel x} {
+  lassign [lindex $::channels $channel] x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1}]
+}
+
+if {[info exists ::mouth_clock_nets] && $::mouth_clock_nets} {
+  set clock_nets [lmap net [$block getNets] {
+    expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}
+  }]
+  foreach net $clock_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend loads [channel_of $x $y] [list $iterm $x]
+      }
+    }
+    if {$driver eq "" || [mouth_of [$driver getInst]] >= 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set from [channel_of $driver_x $driver_y]
+    set away {}
+    dict for {channel entries} $loads {
+      foreach entry $entries {
+        lassign $entry iterm x
+        if {$from >= 0 && $channel != $from && ($channel >= 0 || [across_macros $from $x])} {
+          lappend away $iterm
+        } elseif {$from < 0 && $channel >= 0 && [across_macros $channel $driver_x]} {
+          dict lappend enter $channel $iterm
+        }
+      }
+    }
+    if {[llength $away] > 0} {
+      buffer_at_mouth $net $from $away sg13g2_buf_8
+    }
+    if {[info exists enter]} {
+      dict for {channel iterms} $enter {
+        buffer_at_mouth $net $channel $iterms sg13g2_buf_8
+      }
+      unset enter
+    }
+  }
+  puts "Mouth buffers on clock nets: $::mouth_buffers"
+  detailed_placement
+  utl::info FLW 906 "Placement violations after the clock mouth buffers [check_placement -verbose]."
+  estimate_parasitics -placement
+  return
 }
 
 # Leaving a channel

@@ -97,6 +97,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing stops after 24 passes. On run 05 the violations fell to
+# 1,818 by the eighth and then hardly moved, and each pass took minutes.
+export DETAILED_ROUTE_END_ITERATION = 24
+
 # Fill cells are placed before detailed routing, and FILL_CELLS is left empty
 # so that the stock step after it adds none.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl

@@ -69,7 +69,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLO
 # PLACEMENT
 place: $(FLOW_REPORTS)/place_timing_func.txt $(FLOW_REPORTS)/place_timing_shift.txt $(FLOW_REPORTS)/3_place.png
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
+    $(addprefix $(FLOW_DIR)/,channel_fences.tcl channel_fences_release.tcl channel_mouths.tcl)
 	$(ORFS) do-place do-3_place.sdc
 
 # The report script renames its output only when every check in it passed.
@@ -107,14 +108,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constrain
     $(addprefix $(FLOW_DIR)/,pre_cts.tcl scan_groups.tcl scan_stitch.tcl clock_gate_split.tcl \
       clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl channel_mouths.tcl) \
     $(FLOW_PROJECT)/constraints/shift.sdc
+	rm -f $@
 	$(ORFS) do-4_1_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $@
 
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb $(call stage_reports,5_1_grt)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/fastroute.tcl
-	$(ORFS) do-5_1_grt
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/global_route.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/fill.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,5 +1,10 @@
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 
+# CLOCK NETS AT THE CHANNEL MOUTHS
+set ::mouth_clock_nets 1
+source $::env(FLOW_SCRIPTS)/channel_mouths.tcl
+set ::mouth_clock_nets 0
+
 # TREE AS BUILT
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

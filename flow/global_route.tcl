@@ -1,0 +1,36 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# GLOBAL ROUTE
+# The stock stage stops when overflow is left, and its incremental steps fail
+# on it as well (GRT-0116), which leaves no database to read the congestion
+# from. Here the route always ends with a database and its congestion report,
+# and the overflow is judged from the report.
+set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_report
+pin_access
+global_route -congestion_report_file $congestion_report -congestion_iterations 50 \
+  -congestion_report_iter_step 10 -verbose -allow_congestion
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# With overflow left, each repair round reroutes the congested nets again and
+# one took over 40 minutes, so the repair is then left to the detailed-route
+# stage.
+set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+if {$overflow} {
+  utl::warn FLW 930 "Global route ends with overflow, see $congestion_report. Antenna repair is left to detailed routing."
+} else {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
