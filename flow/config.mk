@@ -70,9 +70,9 @@ export PLACE_DENSITY = 0.50
 # the cells are legal every net that joins a channel to anywhere else is
 # buffered at the channel's mouth.
 # The timing-driven mode stopped with RSZ-2008 (wire step options empty) on
-# port buffers of scan_clk[2] and pt_in[99] once the fences were in, so
-# timing is left to the repair after the clock tree.
-export GPL_TIMING_DRIVEN = 0
+# port buffers of scan_clk[2] and pt_in[99] while the fences held the wrong
+# address registers, and runs again since the fences are found by connection.
+export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/channel_fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_fences_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_mouths.tcl
