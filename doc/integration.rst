@@ -116,26 +116,58 @@ Power
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed design.
+``make handoff`` collects the views of the routed block in ``build/handoff``.
+It reads the flow's final database, netlist and GDS and the parasitics that
+sign-off extracts, so it runs after ``make signoff``. ``FINAL_DIR``,
+``HANDOFF_DIR`` and ``SPEF_SLOW``, ``SPEF_TYP`` and ``SPEF_FAST`` name other
+inputs and another output folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``vpc_slice.gds``
      - Layout of the block, SRAM macros included
-   * - LEF
-     - Abstract with signal pins, supply pins at the taps and obstructions on
-       Metal1 to TopMetal1
-   * - Liberty
-     - Timing model of the ports at the slow, typical and fast corners
-   * - Netlist
+   * - ``vpc_slice.lef``
+     - Abstract with the signal pins on Metal2 to Metal5, the supply pins
+       ``VDD`` and ``VSS`` at the TopMetal1 taps, and Metal1 to TopMetal1
+       obstructed over the whole block
+   * - ``vpc_slice_slow.lib``, ``vpc_slice_typ.lib``, ``vpc_slice_fast.lib``
+     - Timing model of the ports in ``func`` at the slow, typical and fast
+       corners
+   * - ``vpc_slice.v``
      - Scan-inserted Verilog netlist
-   * - SPEF
+   * - ``vpc_slice_slow.spef``, ``vpc_slice_typ.spef``, ``vpc_slice_fast.spef``
      - Extracted parasitics at each corner
-   * - SDC
+   * - ``vpc_slice_func.sdc``, ``vpc_slice_shift.sdc``
      - Constraints for ``func`` and ``shift``
-   * - Scan assignment
-     - The group of every flop and the order of every chain, with its length
+   * - ``scan_chains.txt``
+     - One line for every scan flop with its chain, its position counted from
+       ``scan_in``, its group and its name
+
+The abstract carries no antenna data, so the chip's own antenna check can't
+see across the block's edge. We recommend an antenna diode
+(``sg13g2_antennanp``) beside each block input and beside each chip gate that
+a block output drives.
+
+The Liberty views are meant for timing the chip around the block.
+
+- Each corner is written in an OpenROAD session of its own. With several
+  corners loaded at once the fast view takes the slow corner's clock-to-output,
+  which would hide hold misses at the chip.
+- The ports have no driving cell while the views are written, because the
+  timing model adds a port's driver to every arc from that port. The chip
+  times its own drivers against the pin capacitances in the view.
+- The views give the insertion delay of ``core_clk`` and ``apb_clk`` as the
+  minimum and maximum clock tree path. The chip's trees must allow for it.
+- ``test_mode`` and ``scan_en`` are held low in ``func``, so the scan ports
+  and ``scan_clk[3:0]`` carry no arcs. Shift is timed on the netlist with
+  ``vpc_slice_shift.sdc`` and the SPEF.
+
+The target fails on a missing input, an abstract without pins or
+obstructions, a Liberty view that lacks a port of the block, and any OpenROAD
+error. An empty SPEF name writes that corner's view on OpenROAD's placement
+estimate. The first line of the view and its log in ``build/handoff/logs``
+say so, and such views are for trials only.

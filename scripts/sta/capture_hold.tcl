@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load_corner.tcl
 
 # CAPTURE CONSTRAINTS
-read_sdc [file dirname [info script]]/capture.sdc
+read_sdc [file dirname [info script]]/../../constraints/capture.sdc
 set_propagated_clock [all_clocks]
 
 # HOLD BY CLOCK PAIR

@@ -2,9 +2,14 @@
 # For a capture pulse the test controller aligns the four scan clocks within
 # 0.15 ns at the block's pins. They share one waveform here, and the 0.15 ns
 # is source latency, so that hold sees it between any two groups.
+# The flow's hold repair sets capture_period to the core clock's period, so
+# that the buffers it adds keep the functional setup of the same paths.
+if {![info exists ::capture_period]} {
+  set ::capture_period 20.0
+}
 foreach group {0 1 2 3} {
-  create_clock -name scan_clk$group -period 20.0 -waveform {0.0 10.0} \
-    [get_ports "scan_clk\[$group\]"]
+  create_clock -name scan_clk$group -period $::capture_period \
+    -waveform [list 0.0 [expr {$::capture_period / 2}]] [get_ports "scan_clk\[$group\]"]
 }
 set_clock_uncertainty -setup 0.6 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk*]

@@ -1,0 +1,107 @@
+set mode $::env(ECO_MODE)
+
+# LOAD
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The capture round repairs hold between the groups with the scan clocks
+# aligned. Its clocks take the core clock's period, so the repair keeps the
+# functional setup of the paths that it pads. The functional round repairs
+# setup and hold on the flow's constraints.
+set ::clock_tree_built 1
+if {$mode eq "capture"} {
+  set ::capture_period 7.2727
+  read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
+set_propagated_clock [all_clocks]
+
+# The fill comes out before the parasitics are read, because removing cells
+# afterwards leaves the resizer with stale parasitics (EST-0104).
+remove_fillers
+
+# PARASITICS
+# Extracted from the routed wires. The one rule file serves both corners, as
+# in the flow's final report.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if {$mode eq "func"} {
+  repair_timing -setup -repair_tns 100 -max_buffer_percent 2 -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Nets at a new, resized or moved cell lose their wires, so that the router
+# lays them again from the updated guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO $mode: $unwired nets to route again"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+source $::env(FLOW_SCRIPTS)/fill.tcl
+global_connect
+
+# ROUTE
+# The capture round only prepares, and the functional round routes what both
+# left unwired.
+if {$mode eq "func"} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
