@@ -4,6 +4,7 @@ include scripts/bist/bist_netlist.mk
 include scripts/sta/sta.mk
 include scripts/power/power.mk
 include scripts/layout/layout.mk
+include scripts/handoff/handoff.mk
 
 CONFIG = signoff/vpc_slice.toml
 SIGNOFF = signoff run $(CONFIG)
@@ -46,4 +47,4 @@ signoff: final
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/sta build/netlist_sims build/power_checks
+	rm -rf build/flow build/signoff build/sta build/netlist_sims build/power_checks build/handoff

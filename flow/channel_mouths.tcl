@@ -179,6 +179,86 @@ if {[info exists ::mouth_clock_nets] && $::mouth_clock_nets} {
   return
 }
 
+# BROADCAST TREES
+# The resizer's buffer trees for nets that reach several channels, such as
+# the anchor write data, can branch inside a channel, so that one branch
+# enters the channel by its mouth and leaves again by the same mouth. Loads
+# outside the channel are therefore taken from the tree above the point where
+# it entered, found through plain buffers only, and each channel is crossed
+# once.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set moved_loads 0
+foreach net [signal_nets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set channel [channel_of $x $y]
+  if {$channel < 0 || [mouth_of [$driver getInst]] >= 0} {
+    continue
+  }
+  set away {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {[channel_of $x $y] != $channel} {
+        lappend away $iterm
+      }
+    }
+  }
+  if {![llength $away]} {
+    continue
+  }
+
+  # Up the buffers inside the channel, then past the mouth buffer that
+  # brought the signal in.
+  set upstream ""
+  set inst [$driver getInst]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set above [driver_of $input]
+    if {$above eq ""} {
+      break
+    }
+    lassign [$above getAvgXY] found x y
+    set inside [expr {[channel_of $x $y] == $channel}]
+    if {[is_buffer [$above getInst]] && [mouth_of [$above getInst]] == $channel} {
+      set upstream [[[$above getInst] findITerm A] getNet]
+    } elseif {!$inside} {
+      set upstream $input
+    } elseif {[is_buffer [$above getInst]]} {
+      set inst [$above getInst]
+      continue
+    }
+    break
+  }
+  if {$upstream eq "" || $upstream eq "NULL"} {
+    continue
+  }
+  foreach iterm $away {
+    $iterm disconnect
+    $iterm connect $upstream
+    incr moved_loads
+  }
+}
+puts "Loads taken from above a channel's entry: $moved_loads"
+
 # Leaving a channel
 foreach net [signal_nets] {
   lassign [net_channels $net] driver driver_mouth loads

@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {$mode eq "func"} {
+  repair_design -verbose
   repair_timing -setup -repair_tns 100 -max_buffer_percent 2 -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
