@@ -358,14 +358,22 @@ macro faces a channel of logic and no vertical route crosses a macro.
   near a third of the width and stage 2 near two thirds.
 - Narrow gaps between macro backs get placement blockages.
 - Each channel is fenced during global placement and holds only its own
-  bank's or symbol pair's logic, found from the fan-in and fan-out cones of
-  the macros' capture, address and BIST compare registers. The fences are
-  removed before the placement is repaired.
+  bank's or symbol pair's logic. The seeds are the registers that drive or
+  read that pair's macros alone, found by connection because synthesis
+  renames register arrays, and every gate whose fan-in and fan-out cones
+  reach no other channel joins them. The fences are removed before the
+  placement is repaired.
 - Once the cells are legal, every net that joins a channel to anywhere else
   passes through a buffer at the channel's open end. A net between two
   channels of one column, or between a channel and the band above its
   column, would otherwise have its Steiner tree across a macro, where no
-  vertical route exists.
+  vertical route exists. A buffer tree that enters a channel and leaves it
+  again, as the anchor write data did, has its outside loads taken from
+  above the entry, so each channel's mouth is crossed once. Clock nets get
+  the same treatment after the tree is built, ahead of its balancing.
+- Placement is timing-driven, and the flow has no repair at global route.
+  The last setup and hold fixes are an ECO on the routed database, with
+  extracted parasitics, which is routed again incrementally.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +563,9 @@ script (link order, lengths, chain ends and a shift simulation of an
 alternating pattern through all sixteen chains). The clock-tree stage adds a
 capture hold run with the four scan clocks aligned, 0.15 ns of skew between
 them and the D-pin hold checks on, at the slow and fast corners. Its misses
-are repaired at that stage.
+are repaired in the ECO on the routed database, with the scan clocks given
+the core clock's period there so that the hold buffers keep functional
+setup.
 
 RTL freeze
 ----------
