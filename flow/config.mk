@@ -101,10 +101,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # 1,818 by the eighth and then hardly moved, and each pass took minutes.
 export DETAILED_ROUTE_END_ITERATION = 24
 
-# Fill cells are placed before detailed routing, and FILL_CELLS is left empty
-# so that the stock step after it adds none.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl
-export FILL_CELLS =
+# Fill goes in after detailed routing, because the antenna repair that
+# follows it must place diodes, and with the rows already filled every diode
+# failed to legalize (DPL-0034, 698 instances in run 08). The kit's decap
+# cells can break M1.b, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINAL
 # The supply enters at five taps a rail from the chip's TopMetal2 grid, and

@@ -88,21 +88,22 @@ dict for {name net} $touched {
 puts "ECO $mode: $unwired nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
-source $::env(FLOW_SCRIPTS)/fill.tcl
 global_connect
 
 # ROUTE
 # The capture round only prepares, and the functional round routes what both
-# left unwired.
+# left unwired. Fill goes in last, so that antenna diodes can still be placed.
 if {$mode eq "func"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
-  if {[check_antennas]} {
+  for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  source $::env(FLOW_SCRIPTS)/fill.tcl
+  global_connect
 }
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
