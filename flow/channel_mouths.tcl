@@ -259,6 +259,11 @@ foreach net [signal_nets] {
 }
 puts "Loads taken from above a channel's entry: $moved_loads"
 
+# The resizer stops on parasitics that the moves left stale (EST-0104).
+if {$moved_loads} {
+  estimate_parasitics -placement
+}
+
 # Leaving a channel
 foreach net [signal_nets] {
   lassign [net_channels $net] driver driver_mouth loads
