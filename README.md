@@ -81,7 +81,9 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts` | scan stitching, clock-gate split, clock trees and repair, with timing in both modes |
 | `make fourstate` | four-state reset check in Icarus |
-| `make route`, `make final` | global and detailed routing, fill, final database and GDS |
+| `make route` | global and detailed routing, antenna repair and fill |
+| `make final` | the ECO on the routed database (capture hold, then functional setup and hold), final database and GDS |
 | `make signoff` | the final database, the sign-off command and every check above |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF, mode SDCs and the scan chain file in `build/handoff` |
 
 Build outputs go to `build/`, which is not committed.
