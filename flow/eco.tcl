@@ -97,7 +97,8 @@ if {$mode eq "func"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
-  for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  set rounds [expr {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) ? 0 : $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
