@@ -18,16 +18,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# With overflow left, each repair round reroutes the congested nets again and
-# one took over 40 minutes, so the repair is then left to the detailed-route
-# stage.
-set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
-if {$overflow} {
-  utl::warn FLW 930 "Global route ends with overflow, see $congestion_report. Antenna repair is left to detailed routing."
-} else {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
+# Diodes go in here, ahead of detailed routing. Placed after it, on run 08,
+# 699 diodes sent the router back over the whole design, which was still at
+# 2,492 violations after four passes. The repair reroutes incrementally, which
+# can fail where overflow is left, and the detailed-route stage then repairs
+# what remains.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  utl::warn FLW 930 "Global route ends with overflow, see $congestion_report."
 }
+if {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
+  utl::warn FLW 931 "Antenna repair after global route stopped: $message"
+}
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 
