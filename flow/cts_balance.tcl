@@ -120,6 +120,15 @@ dict for {inst_name pins} $::clock_roots {
     if {[clock_root $iterm] ne ""} {
       continue
     }
+
+    # A flop behind a clock gate whose own CLK pin was dropped stays on the
+    # gate, which is rejoined in its turn. Moved to the tree, the flop lost
+    # its enable (three weight-table registers in run 08, found by equiv).
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "" : [driver_iterm $net]}]
+    if {$driver ne "" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     if {[$iterm getNet] ne "NULL"} {
       puts "Clock pin $inst_name/$pin left on [[$iterm getNet] getName]"
       $iterm disconnect
