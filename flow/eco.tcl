@@ -45,7 +45,7 @@ report_worst_slack -min -digits 3
 # REPAIR
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
@@ -61,11 +61,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement -verbose
 
-# Nets at a new, resized or moved cell lose their wires, so that the router
-# lays them again from the updated guides.
+# Nets at a new, resized, moved or flipped cell lose their wires, so that the
+# router lays them again from the updated guides.
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue

@@ -67,6 +67,48 @@ area without macros. A dash means the stage was not reached.
      - -
      - -
 
+   * - 06
+     - dffd94a
+     - global route, stopped after ten rounds
+     - -2.563 (the tree repair's own figure)
+     - -615.6
+     - met (flow repair)
+     - 8,275 GCells at round 10, centre column
+     - -
+     - -
+
+   * - 07
+     - 44fafa5
+     - detailed route, stopped after nine passes
+     - -1.370 (after the tree)
+     - -11.7
+     - met (flow repair)
+     - 1,390 GCells after 50 rounds
+     - 2,398 after the ninth pass
+     - -
+
+   * - 08
+     - 44fafa5 placement and tree, 3344516 tree end
+     - detailed route clean, antenna repair failed to place diodes
+     - -
+     - -
+     - -
+     - 45 GCells after 50 rounds
+     - 0 after the fourth pass
+     - -
+
+   * - 09
+     - 9c8b977 route, stock final stage (no ECO)
+     - GDS, full sign-off run
+     - -6.384 (sign-off, extracted)
+     - -236.6
+     - -0.308 (func, fast)
+     - 45 GCells (run 08's global route)
+     - 0 (router); kit deck in runs/09_first_gds.rst
+     - 847,203
+
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
-``04_scan_and_clock_tree.rst`` and ``05_channel_fences.rst``.
+``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,
+``06_connected_fences.rst``, ``07_timing_driven.rst``,
+``08_channel_mouths_once.rst`` and ``09_first_gds.rst``.

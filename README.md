@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice after the clock tree, run 05](runs/05_cts.png)
+![vpc_slice routed, run 09](runs/09_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -18,36 +18,35 @@ and `doc/design_review.rst` keeps the review findings.
 
 ## Status
 
-The design is **not signed off**. The committed flow places it with fenced
-macro channels, stitches the scan chains, builds the clock trees and repairs
-them (`make cts`), but global routing still ends with overflow at the mouth
-of anchor channel 0, and no full sign-off run has been made on a routed
-database. Figures come from run 05 (`runs/05_channel_fences.rst`): placement
-from commit 39f84cf and the clock trees from commit 7bc3efb, unless the row
-says otherwise.
+The design is **not signed off**. Run 09 is the first to reach a routed
+database, GDS and a full `signoff run` in both modes at every corner
+(`runs/09_first_gds.rst`). It was routed by commit 9c8b977 from run 08's
+global route (placement and clock trees of commit 44fafa5, tree end of
+commit 3344516), with the antenna repair after routing switched off, and
+finished by the stock final stage without the ECO. Its netlist has a flow
+fault that commit dabdf70 fixes: three weight-table registers lost their
+clock gate. Every miss stands in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | not met: setup WNS -1.038 ns, TNS -143.5 ns after the tree (placement parasitics), worst path a 16x12 product in `u_cmac`; func hold met | run 05 |
+| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -6.384 ns, TNS -236.6 ns (649 endpoints) at the slow corner, worst through the APB read-back mux across the channels; after the tree it was -1.37 ns (placement parasitics) | sign-off, run 09 |
+| Hold | met at both corners | not met: func -0.308 ns at fast (128 endpoints, anchor write data into the macros), shift -0.071 ns, `pt_out` output hold -0.030 ns | sign-off, run 09 |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 35,171 without buffers, 43,668 with | run 03 synthesis |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um, 51.9% | run 05 floorplan, fixed at RTL freeze |
+| Cells | about 31,000 | 35,171 without buffers at synthesis; 56,128 placed and routed without fill | run 03 synthesis, run 09 |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um, 51.9% at the start of placement, 58.5% routed | fixed at RTL freeze, run 09 |
 | Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make place-check` |
-| Scan groups | four, within 5% | 1228, 1250, 1218, 1195 flops (APB flops in group 3) | `make scan-check`, run 05 |
-| Scan chains | sixteen, within 5% | 305 to 306 flops, all from group 3 down to group 0; shift simulation of every chain passes; `scan_en` timing met at both corners | `make scan-check`, `make scan-shift`, `make scan-enable`, run 05 |
-| Memory BIST | passes on the netlist, fails with a stuck bit | clean run passes, a stuck bit in one anchor and one symbol macro sets that macro's fail bit alone | `make bist-netlist`, run 05 tree netlist |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | met on the tree database (placement parasitics): means 1.233 to 1.266 ns apart at slow, widest pin 0.39 ns from its mean, APB 0.03 to 0.08 ns after group 3 | `make stagger`, run 05 |
-| Capture hold | no miss with aligned scan clocks | not met: 30 endpoints at the fast corner, worst -0.089 ns | `make capture-hold`, run 05 |
-| Routing | no overflow, no DRC | not met: 1,209 GCells of global-route overflow after 50 rounds; detailed routing at 1,818 violations after its eighth pass when this table was written | run 05 |
-| Static IR drop | 2% per rail at 1.25 x peak | shift 1.17% VDD, 1.18% VSS at slow from the ten taps (run 05 tree database); functional 0.53% / 0.65% at typical, vectorless (estimate, run 04 database); sign-off's functional IR not run | `make shift-ir`, first IR map |
-| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass, 100% lines and branches, 26 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` |
-| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench, coverage and mutants pass, the early run passes; the full run has not been made | open |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1195 flops, chains 305 to 306, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 09 |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 09 |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | STAGGER_RESULT | `make stagger`, run 09 |
+| Capture hold | no miss with aligned scan clocks | CAPTURE_RESULT | `make capture-hold`, run 09 |
+| Routing | no overflow, no DRC | global route 45 GCells over at two channel mouths, detailed route clean, sign-off's routing check passes; DRC_RESULT; LVS passes; 424 antenna nets | run 08, run 09 |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.51% VDD, 0.61% VSS at 97.0 mW over the workload's peak window (limit 1.6%); shift SHIFT_IR_RESULT | sign-off, `make shift-ir`, run 09 |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL, 100% lines and branches, mutants pass; seven runs fail on the final netlist (the three registers above) | sign-off, run 09 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | VERDICT | sign-off, run 09 |
 
-The RTL is frozen at commit bb7d0ea (see "RTL freeze" in the plan). The full
-sign-off run needs a routed database. Until it has been made,
-`signoff/pending` lists the misses that the flow's own reports show.
-The project's own checks cover what `signoff` does not measure. `make
-signoff` runs them after the command:
+The RTL is frozen at commit bb7d0ea (see "RTL freeze" in the plan). The
+project's own checks cover what `signoff` does not measure. `make signoff`
+runs them after the command:
 
 | Command | Check |
 |---|---|
