@@ -78,6 +78,63 @@ macros, against 51.9% at the start of placement).
    * - crossings
      - error
      - shift: no clock reaches a register
+   * - drc
+     - fail
+     - 8 markers of NW.b1 at the pin edges of the macros, every other rule
+       clean (the kit's main and extra rules, 56 minutes)
+   * - goals
+     - pass
+     - 2,048 cycles a symbol
+   * - record
+     - error
+     - no row in ``runs/signoff.csv`` yet
+
+The verdict line::
+
+   SIGNOFF FAIL vpc_slice (not signed off): 19 passed; failed: gatesim, equiv,
+   rtl, crossings, routing, antenna, drc, clocks, electrical, record; open:
+   slack; not applicable: frozen, rebuilt, levels, faults
+
+Project checks
+--------------
+
+Run with ``make`` on the same database and sign-off's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - ``make scan-check``
+     - pass: 4,891 flops on 16 chains, no link from an earlier group, no chain
+       ending on a synchronizer's first stage
+   * - ``make scan-shift``
+     - pass on the final netlist
+   * - ``make bist-netlist``
+     - pass on the final netlist, clean and with a stuck bit
+   * - ``make stagger``
+     - fail: group means 1.191 to 1.316 ns apart at slow (met), but 128 clock
+       pins at slow and 36 at fast are more than 0.4 ns from their group's
+       mean, worst +0.942 ns at the bank 0 SRAM clocks
+   * - ``make scan-enable``
+     - fail at slow: group 0 clock gates -0.299 ns, group 0 flops -0.084 ns;
+       pass at fast
+   * - ``make capture-hold``
+     - fail at fast: 4 endpoints, worst -0.077 ns (anchor capture clock
+       gates); pass at slow
+   * - ``make shift-ir``
+     - pass: 1.135% on VDD and 1.178% on VSS at 1.25 x 140.2 mW
+   * - ``make fourstate``
+     - pass
+   * - ``make floorplan-final``
+     - pass
+   * - ``make topmetal2``
+     - pass: no TopMetal2, no TM2.bR place
+
+Not run: the power of the workload without its peak window, which the
+review's R9 asks to compare with the 97.0 mW above. The locked limits fix the
+window, so that run needs a configuration of its own.
 
 What the misses come from
 -------------------------

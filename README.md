@@ -35,14 +35,14 @@ clock gate. Every miss stands in `signoff/pending`.
 | Cells | about 31,000 | 35,171 without buffers at synthesis; 56,128 placed and routed without fill | run 03 synthesis, run 09 |
 | Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um, 51.9% at the start of placement, 58.5% routed | fixed at RTL freeze, run 09 |
 | Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make place-check` |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1195 flops, chains 305 to 306, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 09 |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1195 flops, chains 305 to 306, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist; `scan_en` misses setup at slow (group 0 clock gates -0.299 ns) and passes at fast | `make scan-check`, `make scan-shift`, `make scan-enable`, run 09 |
 | Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 09 |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | STAGGER_RESULT | `make stagger`, run 09 |
-| Capture hold | no miss with aligned scan clocks | CAPTURE_RESULT | `make capture-hold`, run 09 |
-| Routing | no overflow, no DRC | global route 45 GCells over at two channel mouths, detailed route clean, sign-off's routing check passes; DRC_RESULT; LVS passes; 424 antenna nets | run 08, run 09 |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.51% VDD, 0.61% VSS at 97.0 mW over the workload's peak window (limit 1.6%); shift SHIFT_IR_RESULT | sign-off, `make shift-ir`, run 09 |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met: group means 1.191 to 1.316 ns apart at slow, within the window, but 128 clock pins at slow and 36 at fast lie more than 0.4 ns from their mean, worst +0.942 ns (anchor bank 0 SRAM clocks, behind the clock mouth buffers); APB 0.07 to 0.11 ns after group 3 | `make stagger`, run 09 |
+| Capture hold | no miss with aligned scan clocks | not met: 4 endpoints at fast, worst -0.077 ns (anchor capture clock gates); slow passes | `make capture-hold`, run 09 |
+| Routing | no overflow, no DRC | global route 45 GCells over at two channel mouths, detailed route clean, sign-off's routing check passes; the kit's DRC deck finds 8 NW.b1 markers at macro pin edges; LVS passes; 424 antenna nets | run 08, run 09 |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.51% VDD, 0.61% VSS at 97.0 mW over the workload's peak window (limit 1.6%); shift 1.135% VDD, 1.178% VSS at 1.25 x 140.2 mW from the ten taps | sign-off, `make shift-ir`, run 09 |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL, 100% lines and branches, mutants pass; seven runs fail on the final netlist (the three registers above) | sign-off, run 09 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | VERDICT | sign-off, run 09 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF FAIL: 19 checks pass (LVS, IR, power, placement, grid, macros, sdc, constraints, exceptions, bench, coverage, mutants among them); slack open; gatesim, equiv, rtl, crossings, antenna, drc, clocks, electrical and record fail, and routing fails only on a stale pending row | sign-off, run 09 |
 
 The RTL is frozen at commit bb7d0ea (see "RTL freeze" in the plan). The
 project's own checks cover what `signoff` does not measure. `make signoff`
