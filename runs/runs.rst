@@ -104,7 +104,7 @@ area without macros. A dash means the stage was not reached.
      - -236.6
      - -0.308 (func, fast)
      - 45 GCells (run 08's global route)
-     - 0 (router); kit deck in runs/09_first_gds.rst
+     - 0 from the router, 8 NW.b1 markers from the kit's deck
      - 847,203
 
 Records: ``01_first_synthesis.rst`` (the lane decision),

@@ -27,6 +27,11 @@ finished by the stock final stage without the ECO. Its netlist has a flow
 fault that commit dabdf70 fixes: three weight-table registers lost their
 clock gate. Every miss stands in `signoff/pending`.
 
+The committed flow's last stage, the ECO on the routed database, does not
+finish yet: on run 09 its repairs ran, and its detailed route stopped with
+DRT-1010 on existing wires at the macros' pin edges. `make final` and `make
+signoff` therefore stop there until that is solved.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -6.384 ns, TNS -236.6 ns (649 endpoints) at the slow corner, worst through the APB read-back mux across the channels; after the tree it was -1.37 ns (placement parasitics) | sign-off, run 09 |
