@@ -43,9 +43,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR
+# Each cell's master, orientation, place and the net on each pin, to find
+# what the repairs changed.
+proc cell_state {inst} {
+  set pins [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+  }]
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 global_route -start_incremental
@@ -61,19 +71,39 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement -verbose
 
-# Nets at a new, resized, moved or flipped cell lose their wires, so that the
-# router lays them again from the updated guides.
+# Nets at a new, removed, resized, moved or flipped cell, or at a pin that
+# changed net, lose their wires, so that the router lays them again from the
+# updated guides. The resizer also swaps pins without moving a cell (342 in
+# the functional round of run 09).
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  set now [cell_state $inst]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} {
+      continue
+    }
+    foreach net_name [lindex $old end] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name state} $before {
+  foreach net_name [lindex $state end] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net_name $net
     }
   }
 }

@@ -15,7 +15,12 @@ extraction and added 108 hold buffers. Its detailed route then stopped with
 DRT-1010 (``Unsupported non-orthogonal wire``) on 29 existing wires of
 Metal2 and Metal3 at the pin edges of the macros, for example
 ``(2527.90, 1048.53) to (2527.68, 1048.74)`` on ``net25798``, so the ECO
-stage of the committed flow does not finish yet. The cause is not found.
+stage of the committed flow does not finish yet. The cause is not shown.
+The repairs had swapped 342 input pins, and the ECO then rerouted only the
+nets of cells that were new, resized or moved, so wires that end on a
+swapped pin were left in place. The ECO now also reroutes the nets of every
+pin that changed net and of removed cells, which is the first thing the next
+run tests.
 
 The routed database was also finished with the stock final stage and streamed
 to GDS without the ECO, and that is the database that ``signoff run
