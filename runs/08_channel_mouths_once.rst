@@ -34,13 +34,14 @@ The tool's report for run 08::
 Detailed route and antennas
 ---------------------------
 
-Detailed routing reached no violation after its fourth pass (16,639, 4,280,
-160, 8, 0). check_antennas then found 424 nets over the ratio, and the
+Detailed routing reached no violation after its fifth pass (4,280 after the
+second). check_antennas then found 424 nets over the ratio, and the
 flow's antenna repair failed to legalize all 698 diodes (DPL-0034), because
 fill had been placed ahead of detailed routing and left no room in the rows.
 Fill now goes in after the antenna repair.
 
 With that change the route was run again from the same global route. It
-again routed clean in four passes, and the repair inserted 699 diodes. The
+routed clean in six passes (16,639, 4,275, 3,804, 160, 8, 0), and the repair
+inserted 699 diodes. The
 detailed route that the repair calls then started over from the whole
 design and was still at 2,492 violations after its fourth pass.

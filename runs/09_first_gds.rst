@@ -29,7 +29,7 @@ signoff/vpc_slice.toml`` judged in full, in both modes at every corner.
 Layout
 ------
 
-Detailed routing reached no violation after its fifth pass (16,639, 4,275,
+Detailed routing reached no violation after its sixth pass (16,639, 4,275,
 3,804, 160, 8, 0). The final database holds 56,128 cells besides fill and the
 12 macros, with 847,203 um2 of standard-cell area (58.5% of the core with the
 macros, against 51.9% at the start of placement).

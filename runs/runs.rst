@@ -94,7 +94,7 @@ area without macros. A dash means the stage was not reached.
      - -
      - -
      - 45 GCells after 50 rounds
-     - 0 after the fourth pass
+     - 0 after the fifth pass
      - -
 
    * - 09
