@@ -19,8 +19,10 @@ stage of the committed flow does not finish yet. The cause is not shown.
 The repairs had swapped 342 input pins, and the ECO then rerouted only the
 nets of cells that were new, resized or moved, so wires that end on a
 swapped pin were left in place. The ECO now also reroutes the nets of every
-pin that changed net and of removed cells, which is the first thing the next
-run tests.
+pin that changed net and of removed cells. A trial of that on the same routed
+database still stopped with DRT-1010, on 17 wires at the pin edges of symbol
+pair 0 (for example ``(43.82, 1048.53) to (43.68, 1049.16)`` on Metal2), so
+the swaps are not the cause, or not the only one.
 
 The routed database was also finished with the stock final stage and streamed
 to GDS without the ECO, and that is the database that ``signoff run
