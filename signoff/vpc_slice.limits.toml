@@ -8,6 +8,9 @@ ir_drop_pct = 1.6              # 2% per rail at 1.25 times the functional peak
 [power]
 from_ns = "peak_from_ns"       # the workload's back-to-back window, after its tables are loaded
 to_ns = "peak_to_ns"
+# five taps per rail on TopMetal1 under the chip's TopMetal2 grid, fixed at RTL freeze
+sources.VDD = [["TopMetal1", 741.88, 615.02], ["TopMetal1", 1044.28, 619.92], ["TopMetal1", 1346.68, 619.92], ["TopMetal1", 1573.48, 619.92], ["TopMetal1", 1875.88, 615.02]]
+sources.VSS = [["TopMetal1", 704.08, 665.02], ["TopMetal1", 1082.08, 661.50], ["TopMetal1", 1308.88, 661.50], ["TopMetal1", 1611.28, 661.50], ["TopMetal1", 1913.68, 665.02]]
 
 [routing]
 top_layer = "Metal5"
@@ -76,5 +79,10 @@ load_ff = 10.0
 
 # THROUGHPUT
 [[goal]]
-figure = "bench_cycles_per_symbol" # 256 tones at one tone every eight cycles
+figure = "bench_cycles_per_symbol" # one symbol of the band within 2,048 core cycles
 max = 2048
+
+# OUTLINE, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"           # 2,552.64 x 1,288.98 um, 52% at the start of placement
+max = 3295000

@@ -68,9 +68,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # POWER
-# The chip's TopMetal2 grid feeds the block at five taps a rail, drawn as the
-# block's supply pins by flow/supply_taps.tcl.
+# The chip's TopMetal2 grid feeds the block at the five taps a rail that the
+# limits fix, drawn as the block's supply pins by flow/supply_taps.tcl.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 741.88, 615.02], ["TopMetal1", 1044.28, 619.92], ["TopMetal1", 1346.68, 619.92], ["TopMetal1", 1573.48, 619.92], ["TopMetal1", 1875.88, 615.02]]
-sources.VSS = [["TopMetal1", 704.08, 665.02], ["TopMetal1", 1082.08, 661.50], ["TopMetal1", 1308.88, 661.50], ["TopMetal1", 1611.28, 661.50], ["TopMetal1", 1913.68, 665.02]]
