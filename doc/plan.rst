@@ -604,11 +604,22 @@ Changes since the freeze:
        ``u_regs.response_rdata``. Sign-off's rtl check could not pair the
        netlist's names of those two-dimensional register arrays with the
        RTL (137 registers differ, 68 without a partner).
+   * - (this change)
+     - Each weight-table row's clock gates take their enable from a
+       register of that row, set one ``core_clk`` cycle after the request.
+       The row is written one cycle later, while the request is still held.
+     - Run 10 sign-off: func setup -0.81 ns from ``u_regs.run`` through the
+       request decode to the enables of the row gates' copies, whose clock
+       pins sit early in the tree and whose five-flop copies doubled each
+       enable's load.
 
 The outline and the supply taps are fixed with the RTL:
 
 - Die 2,552.64 x 1,288.98 um (3.290 mm2), core 2,532.48 x 1,266.30 um with
-  10 um margins, 51.9% utilization at the start of placement.
+  margins of 10.08 um (21 sites) and 11.34 um (3 rows), 51.9% utilization at
+  the start of placement. The flow takes these as numbers (``DIE_AREA`` and
+  ``CORE_AREA``), and ``make floorplan-final`` reports the utilization that
+  results.
 - Taps on the block's TopMetal1 straps, 10 x 10 um each, centres in um:
 
 .. list-table::

@@ -39,12 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The first core is a placeholder. floorplan.tcl sizes the real one once the
-# scan swap and buffer removal have settled the cell area.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 10
-export TARGET_UTILIZATION = 52
+# The outline was fixed at RTL freeze, from run 09's cells at 52% and 2:1,
+# and the supply taps stand on its straps, so the die and core are given as
+# numbers. The margins are whole sites across and whole rows up.
+export DIE_AREA = 0 0 2552.64 1288.98
+export CORE_AREA = 10.08 11.34 2542.56 1277.64
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

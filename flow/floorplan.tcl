@@ -12,15 +12,11 @@ proc snap_up {value origin step} {
   return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
-# CORE SIZE
-# The core is sized here rather than from CORE_UTILIZATION, because only now
-# are the synthesis buffers gone and the scan flops in, so the utilization
-# counts the cells that will be placed. Width is twice the height, and the
-# margins are whole sites across and whole rows up.
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+# UTILIZATION
+# Measured only now, with the synthesis buffers gone and the scan flops in.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,19 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $::env(MAKE_TRACKS)
-
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
 puts [format "Core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

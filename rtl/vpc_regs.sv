@@ -149,6 +149,20 @@ module vpc_regs (
   // WEIGHT TABLE
   logic [63:0] weight_table [16];             // tap t in [16t+15:16t]
   logic [15:0] row_clk;
+  logic [15:0] row_write;
+
+  // Each row's clock gates are enabled from a register of their own, one cycle after the
+  // request, because the request decode could not reach every gate copy within the cycle.
+  // The request's address and data are held until the handshake ends, well after that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write <= 16'd0;
+    end else begin
+      for (int row = 0; row < 16; row++) begin
+        row_write[row] <= table_write && table_row == 4'(row);
+      end
+    end
+  end
 
   // Rows 0 and 1 shift with the interpolator's group, row 2 with the register file and row 3
   // with the multiply-accumulate, which keeps the four scan groups within 5% of each other.
@@ -167,7 +181,7 @@ module vpc_regs (
 
     vpc_clock_gate u_gate (
       .clk         (row_source_clk),
-      .enable      (table_write && table_row == 4'(row)),
+      .enable      (row_write[row]),
       .test_enable (scan_en),
       .gated_clk   (row_clk[row])
     );

@@ -37,13 +37,30 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set target [dict get $settings TARGET_UTILIZATION]
-judge utilization [expr {$target == 52 && abs($utilization - $target) <= 2.0}] \
-  [format "%.1f%% of the core at the start of placement (target %s%%)" $utilization $target]
+judge utilization [expr {abs($utilization - 52.0) <= 2.0}] \
+  [format "%.1f%% of the core at the start of placement (required 52%%, within 2 points)" $utilization]
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
 judge outline [expr {abs($ratio - 2.0) <= 0.05}] \
-  [format "core %.1f x %.1f um, width over height %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+  [format "core %.2f x %.2f um, width over height %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+
+# The die and core that RTL freeze fixed, against the flow's settings.
+set die [$block getDieArea]
+set drawn [list 0 0 [microns [$die xMax]] [microns [$die yMax]]]
+set drawn_core [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set frozen 1
+foreach value $drawn expected {0 0 2552.64 1288.98} {
+  if {abs($value - $expected) > 0.001} {
+    set frozen 0
+  }
+}
+foreach value $drawn_core expected [dict get $settings CORE_AREA] {
+  if {abs($value - $expected) > 0.001} {
+    set frozen 0
+  }
+}
+judge "frozen outline" $frozen [format "die %.2f x %.2f um, core from (%.2f, %.2f) to (%.2f, %.2f)" \
+  [lindex $drawn 2] [lindex $drawn 3] {*}$drawn_core]
 
 # PLACED DATABASE
 read_db $placed_file
