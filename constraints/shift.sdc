@@ -22,10 +22,12 @@ set_clock_uncertainty -setup 0.6 [get_clocks apb_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks apb_clk]
 
 # MODE
-# Shift mode: the clock muxes select the scan clocks and the reset
-# synchronizers pass their ports straight through. scan_en is left free, so
-# that its tree is timed.
+# Shift mode: the clock muxes select the scan clocks, the reset synchronizers
+# pass their ports straight through and every scan flop takes its scan input.
+# The enable's own tree, from the last capture edge to the first shift edge,
+# is timed by make scan-enable with the port free.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -83,11 +85,10 @@ foreach capture {1 2 3} {
 # PORT BUDGETS
 # Each port meets the registers of one or more groups. An input is budgeted on
 # the latest of them and an output on the earliest, so that no port path runs
-# from an earlier group into a later one. scan_en is budgeted on scan_clk3,
-# the test controller's last phase.
+# from an earlier group into a later one.
 source /opt/signoff/sdc.tcl
 
-set held {test_mode core_clk apb_clk scan_clk[0] scan_clk[1] scan_clk[2] scan_clk[3]}
+set held {test_mode scan_en core_clk apb_clk scan_clk[0] scan_clk[1] scan_clk[2] scan_clk[3]}
 set input_group {}
 set output_group {}
 foreach group {0 1 2 3} {
@@ -107,7 +108,6 @@ foreach group {3 2 1 0} {
     }
   }
 }
-dict set input_group scan_en 3
 
 # Until the chains are stitched the scan ports meet no register. Chains run
 # from group 3 down to group 0, so such a port is budgeted as a chain head on

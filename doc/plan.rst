@@ -604,7 +604,7 @@ Changes since the freeze:
        ``u_regs.response_rdata``. Sign-off's rtl check could not pair the
        netlist's names of those two-dimensional register arrays with the
        RTL (137 registers differ, 68 without a partner).
-   * - (this change)
+   * - e364de8
      - Each weight-table row's clock gates take their enable from a
        register of that row, set one ``core_clk`` cycle after the request.
        The row is written one cycle later, while the request is still held.

@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
+# The mode holds scan_en at 1. Here it is free and budgeted on scan_clk3, the
+# test controller's last phase, from that group's mean arrival.
+unset_case_analysis [get_ports scan_en]
+set outside [at_mean_arrival scan_clk3]
+set_input_delay {*}$outside -max 8.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
 # SCAN-ENABLE PINS BY GROUP
 # The group of a pin is the scan clock at its own cell's clock pin, so the
 # APB flops fall in group 3.
