@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
-# CHANNEL FENCES
+# CHANNEL AND STAGE FENCES
 foreach region [$block getRegions] {
-  if {![string match macro_channel_* [$region getName]]} {
+  if {![string match macro_channel_* [$region getName]] && ![string match pass_stage_* [$region getName]]} {
     continue
   }
   foreach group [$region getGroups] {

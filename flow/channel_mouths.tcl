@@ -320,7 +320,19 @@ foreach net [signal_nets] {
 }
 
 # Entering a channel, which also takes the nets of the buffers above. A
-# buffer at a channel's own mouth may drive into it.
+# buffer at a channel's own mouth may drive into it. One that drives macro
+# pins is a buf_4, because the write data and BIST address run along the whole
+# channel to both copies, and in run 10 such nets reached 1.0 ns of slew at
+# the macros' pins against their limit of 0.595 ns.
+proc mouth_cell {iterms} {
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return sg13g2_buf_4
+    }
+  }
+  return sg13g2_buf_2
+}
+
 foreach net [signal_nets] {
   lassign [net_channels $net] driver driver_mouth loads
   if {$driver eq "" || $driver >= 0} {
@@ -328,7 +340,7 @@ foreach net [signal_nets] {
   }
   dict for {channel iterms} $loads {
     if {$channel >= 0 && $channel != $driver_mouth} {
-      buffer_at_mouth $net $channel $iterms
+      buffer_at_mouth $net $channel $iterms [mouth_cell $iterms]
     }
   }
 }

@@ -91,6 +91,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 
+# The repairs estimate wires from placement, and sign-off's extraction of
+# run 10 found 44 slew and 22 capacitance misses on nets that they had
+# passed, at the SRAM pins and on long nets, so design rules are repaired
+# with a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ROUTING
 # The layer adjustments of fastroute.tcl are set at the floorplan and kept in
 # the database. Setup reads worse on global-route parasitics than after

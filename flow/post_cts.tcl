@@ -22,7 +22,39 @@ source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
+# REBUFFER CHAINS
+# The setup repair strings rebuffer cells one behind another on the fan-out
+# of high-fanout registers, each shielding the loads that are left. In run 10
+# it left 103 such links, a side path of 30 sg13g2_buf_1 from u_regs.weight[3]
+# into the interpolator, and once legalized the chains read -0.607 ns on this
+# database. Without the links it read -0.056 ns, and sizing alone met setup.
+# So every rebuffer cell driven by another one is removed, keeping the first
+# of each chain, and setup is repaired again without new buffers.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "Chained rebuffer cells removed: [llength $chained]"
+# remove_buffers with no names removes every buffer, the clock tree's too.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

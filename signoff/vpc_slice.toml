@@ -28,25 +28,13 @@ stage = "layout"
 reason = "flops become scan flops at the floorplan and the sixteen chains are stitched on the placed database, which also wires the scan_in and scan_out gates"
 
 # CROSSINGS
-# In shift the reset synchronizers are bypassed from their ports and every
-# flop shifts through its scan mux, so this mode is taken on its reason.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "apb_rst_n", "u_apb.request_level", "u_apb.acknowledge_level"]
-reason = "test_mode takes both resets straight from their ports and the scan clocks replace core_clk and apb_clk, so no crossing is live while shifting"
-
+# The shift mode holds scan_en at 1, so every flop takes its scan input and
+# the command searches the functional mode alone.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "apb_rst_n"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_apb.u_core_reset_sync.stage1"]
-reason = "the APB side sees the core reset port through its own two-flop synchronizer and refuses accesses while it is low"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it reaches; the APB side sees the core reset through its own and refuses accesses while it is low"
 
 [[crossing]]
 scheme = "synchroniser"
