@@ -84,9 +84,10 @@ plan or in Interface of vpc_slice, and no requirement was eased.
      - Holding ``scan_en`` by case analysis in both modes left its tree to
        about 5,000 scan-enable pins and the clock gates untimed.
      - medium
-     - ``scan_en`` is free in ``shift`` with an 8 ns budget on ``scan_clk3``.
-     - Shift-mode STA from ``scan_en`` to a G0 scan-enable pin at the slow
-       corner
+     - ``scan_en`` is timed with an 8 ns budget on ``scan_clk3`` to every
+       scan-enable pin. The shift mode itself holds it at 1, the usual
+       shift constraint, so the timing is a check of its own.
+     - ``make scan-enable`` at both corners on the final database
    * - R9
      - The workload spends about 18,000 cycles loading tables at low power.
        Its average is about 60% of the peak, so a 1.6% sign-off would allow

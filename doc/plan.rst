@@ -271,9 +271,10 @@ in the "Clocks and resets" section of Interface of vpc_slice.
 There are two sign-off modes.
 
 - ``func`` sets ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis.
-- ``shift`` sets ``test_mode`` = 1 by case analysis. ``scan_en`` is left free
-  with an 8 ns budget on ``scan_clk3``, so that its tree to the flops and clock
-  gates is timed.
+- ``shift`` sets ``test_mode`` = 1 and ``scan_en`` = 1 by case analysis, so
+  every flop takes its scan input and every clock gate is open. The enable's
+  own tree to the flops and clock gates is timed by ``make scan-enable``, which
+  frees ``scan_en`` and gives it an 8 ns budget on ``scan_clk3``.
 
 Capture uses four aligned clock pulses and is not a sign-off mode. Its hold
 risk is covered by a separate run (see Checks).

@@ -207,10 +207,12 @@ foreach {channel upper_name lower_name} $sandwiches {
 # the placer put them in run 10, their clock came 0.63 ns after the group's
 # mean through two channel mouths, which cost port-register skew, stagger and
 # shift hold at pt_in. Each outer leg keeps about 800 um for its 3.97 ns.
+# The global placer counts every fixed cell of the core against each region
+# (GPL-0301 at 100 um wide), so the fences are 200 um wide.
 set west_column [[$block findInst u_anchor.u_bank0_copy0.u_macro] getBBox]
 set east_column [[$block findInst u_anchor.u_bank1_copy0.u_macro] getBBox]
 set symbol_pair [[$block findInst u_sym_buf.u_pair0_high.u_macro] getBBox]
-set stage_width [expr {round(100 * $dbu)}]
+set stage_width [expr {round(200 * $dbu)}]
 set stage_margin [expr {round(10 * $dbu)}]
 set band_bottom [expr {[$west_column yMax] + $stage_margin}]
 set band_top [expr {[$symbol_pair yMin] - $stage_margin}]
