@@ -356,7 +356,10 @@ macro faces a channel of logic and no vertical route crosses a macro.
   symbol buffer, from the west edge to the east edge. The bus is routed in
   this band, not over the SRAMs, so Metal5 over the macros stays with the
   grid and the bus has repeater rows along its whole length. Stage 1 sits
-  near a third of the width and stage 2 near two thirds.
+  near a third of the width and stage 2 near two thirds, each fenced for
+  global placement in a 200 um strip of the band at the side of the centre
+  column. Left free, the placer put them at the core's edges (run 10), where
+  their clock came 0.63 ns after the group's mean through two channel mouths.
 - Narrow gaps between macro backs get placement blockages.
 - Rows stop 2.5 um short of every macro. The SRAMs' NWell reaches past their
   edge, and a flipped row beside it left less PWell between the two than the
