@@ -125,7 +125,11 @@ proc signal_nets {} {
 # Such a net is given a buffer at the mouth of each channel that it leaves
 # or enters across a macro, before the trees are balanced, so that the
 # balance measures it. A net that enters a channel from the centre already
-# runs through the mouth and is left alone.
+# runs through the mouth and is left alone. Loads in another channel of the
+# column get a buffer at their own channel's mouth, because in run 10 they
+# shared the driver's mouth buffer and a spine buffer inside the driver's
+# channel, whose net then doubled back through both mouths (bank 2's copy 1
+# clock 0.54 ns after its group's mean).
 proc across_macros {channel x} {
   lassign [lindex $::channels $channel] x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1}]
@@ -191,7 +195,9 @@ if {[info exists ::mouth_clock_nets] && $::mouth_clock_nets} {
     dict for {channel entries} $loads {
       foreach entry $entries {
         lassign $entry iterm x
-        if {$from >= 0 && $channel != $from && ($channel >= 0 || [across_macros $from $x])} {
+        if {$from >= 0 && $channel >= 0 && $channel != $from} {
+          dict lappend enter $channel $iterm
+        } elseif {$from >= 0 && $channel < 0 && [across_macros $from $x]} {
           lappend away $iterm
         } elseif {$from < 0 && $channel >= 0 && [across_macros $channel $driver_x]} {
           dict lappend enter $channel $iterm

@@ -47,12 +47,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Where the chains carry the critical paths themselves, sizing alone cannot
+# make up for them (run 12, with the datapath displaced: -1.558 ns before,
+# -3.465 ns after), so setup is then repaired again with buffers.
+set before [sta::worst_slack_cmd max]
 puts "Chained rebuffer cells removed: [llength $chained]"
 # remove_buffers with no names removes every buffer, the clock tree's too.
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffering
+  if {[sta::worst_slack_cmd max] < $before} {
+    repair_timing_helper -setup
+  }
 }
 repair_timing_helper -hold
 detailed_placement
