@@ -201,38 +201,3 @@ foreach {channel upper_name lower_name} $sandwiches {
 }
 
 
-# PASS-THROUGH STAGES
-# Stage 1 is fenced in the band over the west anchor column, next to the
-# centre column, and stage 2 likewise in the east, near a third and two thirds
-# of the way across. At the core's edges, where the placer put them in run
-# 10, their clock came 0.63 ns after the group's mean through two channel
-# mouths, which cost port-register skew, stagger and shift hold at pt_in.
-# Fenced inside the centre column (run 12) they displaced the multiply-
-# accumulate logic, and setup after the tree fell from -1.96 to -5.85 ns.
-# The global placer counts every fixed cell of the core against each region
-# (GPL-0301 at 100 um wide), so the fences are 200 um wide.
-set west_column [[$block findInst u_anchor.u_bank0_copy0.u_macro] getBBox]
-set east_column [[$block findInst u_anchor.u_bank1_copy0.u_macro] getBBox]
-set symbol_pair [[$block findInst u_sym_buf.u_pair0_high.u_macro] getBBox]
-set stage_width [expr {round(200 * $dbu)}]
-set stage_margin [expr {round(10 * $dbu)}]
-set band_bottom [expr {[$west_column yMax] + $stage_margin}]
-set band_top [expr {[$symbol_pair yMin] - $stage_margin}]
-foreach {stage pattern x0} [list 1 {^u_pass\.stage1\\?\[} [expr {[$west_column xMax] - $stage_margin - $stage_width}] \
-                              2 {^u_pass\.data_out\\?\[} [expr {[$east_column xMin] + $stage_margin}]] {
-  set region [odb::dbRegion_create $block pass_stage_$stage]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $band_bottom [expr {$x0 + $stage_width}] $band_top
-  set group [odb::dbGroup_create $region pass_stage_$stage]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count < 136} {
-    utl::error FLW 907 "Pass-through stage $stage has only $count cells"
-  }
-  puts [format "Pass-through stage %d: %d cells at x %.1f um" $stage $count [expr {double($x0) / $dbu}]]
-}

@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
-# CHANNEL AND STAGE FENCES
+# CHANNEL FENCES
 foreach region [$block getRegions] {
-  if {![string match macro_channel_* [$region getName]] && ![string match pass_stage_* [$region getName]]} {
+  if {![string match macro_channel_* [$region getName]]} {
     continue
   }
   foreach group [$region getGroups] {
@@ -26,4 +26,38 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
   insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] -location [list $x $y] \
     -buffer_name scan_port_[string map {[ _ ] {}} [$bterm getName]]
+}
+
+# PASS-THROUGH STAGES
+# Stage 1 is moved into the band over the west anchor column, 100 um short of
+# the centre column, and stage 2 likewise in the east, near a third and two
+# thirds of the way across. Each keeps the height that the placer gave it
+# within the band, and legalization and the repair that follows place them and buffer their
+# legs. At the core's edges, where the placer put them in run 10, their clock
+# came 0.63 ns after the group's mean through two channel mouths, which cost
+# port-register skew, stagger and shift hold at pt_in. Fences for them did
+# not serve: inside the centre column (run 12) they displaced the multiply-
+# accumulate logic (placement WNS -3.95 ns against -1.65), and in the band
+# beside it (run 13) the global placer never brought their overflow below
+# 0.73 and the wire length came out ten times run 10's.
+set west_column [[$block findInst u_anchor.u_bank0_copy0.u_macro] getBBox]
+set east_column [[$block findInst u_anchor.u_bank1_copy0.u_macro] getBBox]
+set symbol_pair [[$block findInst u_sym_buf.u_pair0_high.u_macro] getBBox]
+set band_bottom [expr {[$west_column yMax] + round(10 * $dbu)}]
+set band_top [expr {[$symbol_pair yMin] - round(10 * $dbu)}]
+set stage_offset [expr {round(100 * $dbu)}]
+foreach {stage pattern x} [list 1 {^u_pass\.stage1\\?\[} [expr {[$west_column xMax] - $stage_offset}] \
+                             2 {^u_pass\.data_out\\?\[} [expr {[$east_column xMin] + $stage_offset}]] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lassign [$inst getLocation] old_x y
+      $inst setLocation $x [expr {min(max($y, $band_bottom), $band_top)}]
+      incr count
+    }
+  }
+  if {$count < 136} {
+    utl::error FLW 907 "Pass-through stage $stage has only $count cells"
+  }
+  puts [format "Pass-through stage %d: %d cells moved to x %.1f um" $stage $count [expr {double($x) / $dbu}]]
 }
