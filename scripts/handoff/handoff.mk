@@ -5,19 +5,26 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 HANDOFF_CPUS ?= 0-7
 
-# The routed design, and the parasitics that sign-off extracts from it. An
-# empty SPEF name writes that corner's view on the placement estimate.
-FINAL_DIR ?= build/flow/results/ihp-sg13g2/vpc_slice/base
+# The run folder that make signoff filled, and the commit it was built from.
+HANDOFF_BUILD ?= build
+HANDOFF_COMMIT ?= $(shell git -C $(HANDOFF_PROJECT) rev-parse --short HEAD)
 HANDOFF_DIR ?= build/handoff
-SPEF_SLOW ?= build/signoff/vpc_slice/parasitics/slow_1p08V_125C.spef
-SPEF_TYP ?= build/signoff/vpc_slice/parasitics/typ_1p20V_25C.spef
-SPEF_FAST ?= build/signoff/vpc_slice/parasitics/fast_1p32V_m40C.spef
-HANDOFF_CORNERS ?= slow typ fast
+
+HANDOFF_FINAL = $(HANDOFF_BUILD)/flow/results/ihp-sg13g2/vpc_slice/base
+HANDOFF_SIGNOFF = $(HANDOFF_BUILD)/signoff/vpc_slice
+HANDOFF_STA = $(HANDOFF_BUILD)/sta
+HANDOFF_SHIFT_IR = $(HANDOFF_BUILD)/power_checks/shift_ir
+HANDOFF_DATABASE = $(HANDOFF_FINAL)/6_final.odb
+HANDOFF_LIMITS = $(HANDOFF_PROJECT)/signoff/vpc_slice.limits.toml
 
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 HANDOFF_SOURCES = $(HANDOFF_LOGS)/sources.txt
-HANDOFF_DATABASE = $(FINAL_DIR)/6_final.odb
 OPENROAD_HANDOFF = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_REPORT_CORNERS = slow fast
 
 # CORNERS
 handoff_cells_slow = slow_1p08V_125C
@@ -26,9 +33,7 @@ handoff_cells_fast = fast_1p32V_m40C
 handoff_macros_slow = slow_1p08V_125C
 handoff_macros_typ = typ_1p20V_25C
 handoff_macros_fast = fast_1p32V_m55C
-handoff_spef_slow = $(strip $(SPEF_SLOW))
-handoff_spef_typ = $(strip $(SPEF_TYP))
-handoff_spef_fast = $(strip $(SPEF_FAST))
+handoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef
 
 # The SRAM views are the flow's corrected copies, so flow.mk comes first.
 ifeq ($(strip $(MACRO_LIBS)),)
@@ -38,67 +43,115 @@ handoff_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(handoff
   $(filter %_$(handoff_macros_$(1)).lib,$(MACRO_LIBS))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vpc_slice.gds vpc_slice.lef vpc_slice.v \
-  vpc_slice_func.sdc vpc_slice_shift.sdc scan_chains.txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vpc_slice_$(corner).lib \
-    $(if $(handoff_spef_$(corner)),$(HANDOFF_DIR)/vpc_slice_$(corner).spef))
+    vpc_slice_scan_chains.txt vpc_slice_scan_groups.txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vpc_slice_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vpc_slice_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vpc_slice_$(corner).spef)
+HANDOFF_PORT_TABLES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
+  $(HANDOFF_LOGS)/ports_$(mode)_$(corner).tsv))
 
-.PHONY: handoff handoff-sources
+.PHONY: handoff handoff-check handoff-sources
 
-handoff: $(HANDOFF_VIEWS)
-	$(foreach corner,$(HANDOFF_CORNERS),$(if $(handoff_spef_$(corner)),,\
-	  rm -f $(HANDOFF_DIR)/vpc_slice_$(corner).spef; \
-	  echo "NOTE: no SPEF for $(corner), so vpc_slice_$(corner).lib rests on the placement estimate";))
-	ls -l $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/README.txt
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BUILD=$(HANDOFF_BUILD)
 
-# A change of database or parasitics remakes every view, even where the new
-# files are older than the views.
+# SOURCES
+# The database, GDS and SDCs must be those that sign-off judged. A change of
+# any input remakes every view, even where the new files are older.
 $(HANDOFF_SOURCES): handoff-sources
-	mkdir -p $(HANDOFF_LOGS)
-	echo "$(FINAL_DIR) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(handoff_spef_$(corner)))" > $@.new
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/sources.py $(HANDOFF_BUILD) $(HANDOFF_PROJECT) > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 # LAYOUT AND NETLIST
-$(HANDOFF_DIR)/vpc_slice.gds: $(FINAL_DIR)/6_final.gds $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_SOURCES)
-	taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py $< vpc_slice
-	cp $< $@
+$(HANDOFF_DIR)/vpc_slice.gds: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)/check_gds.py
+	taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py $(HANDOFF_FINAL)/6_final.gds vpc_slice
+	cp $(HANDOFF_FINAL)/6_final.gds $@
 
-$(HANDOFF_DIR)/vpc_slice.v: $(FINAL_DIR)/6_final.v $(HANDOFF_SOURCES)
-	grep -q -E '^\s*module\s+vpc_slice\b' $< || { echo "FAIL $< holds no module vpc_slice"; exit 1; }
-	cp $< $@
+$(HANDOFF_DIR)/vpc_slice.v: $(HANDOFF_SOURCES)
+	grep -q -E '^\s*module\s+vpc_slice\b' $(HANDOFF_FINAL)/6_final.v \
+	  || { echo "FAIL $(HANDOFF_FINAL)/6_final.v holds no module vpc_slice"; exit 1; }
+	grep -q -E '^\s*sg13g2_sdf' $(HANDOFF_FINAL)/6_final.v \
+	  || { echo "FAIL $(HANDOFF_FINAL)/6_final.v holds no scan flop"; exit 1; }
+	cp $(HANDOFF_FINAL)/6_final.v $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/vpc_slice.lef: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SOURCES)
-	DATABASE=$< OUTPUT=$@ $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/abstract.tcl \
+$(HANDOFF_DIR)/vpc_slice.lef: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_LIMITS)
+	DATABASE=$(HANDOFF_DATABASE) LIMITS=$(HANDOFF_LIMITS) OUTPUT=$@ $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/abstract.tcl \
 	  > $(HANDOFF_LOGS)/vpc_slice_lef.log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/vpc_slice_lef.log; exit 1; }
-	grep -E '^(supply pin|$@)' $(HANDOFF_LOGS)/vpc_slice_lef.log
+	grep -E '^$@' $(HANDOFF_LOGS)/vpc_slice_lef.log
 
-# TIMING VIEWS AND PARASITICS
-# One openroad session a corner, in functional mode.
-define handoff_corner
-$(HANDOFF_DIR)/vpc_slice_$(1).lib: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/timing_model.tcl \
-    $(HANDOFF_PROJECT)/constraints/func.sdc $(call handoff_liberty,$(1)) $(handoff_spef_$(1)) $(HANDOFF_SOURCES)
-	CORNER=$(1) DATABASE=$$< SPEF="$(handoff_spef_$(1))" SDC=$(HANDOFF_PROJECT)/constraints/func.sdc \
-	  LIBERTY_FILES="$(call handoff_liberty,$(1))" FLOW_HOME=$(FLOW_HOME) OUTPUT=$$@ \
+# TIMING VIEWS
+# One openroad session for each mode and corner.
+define handoff_timing_view
+$(HANDOFF_DIR)/vpc_slice_$(1)_$(2).lib: $(HANDOFF_SOURCES) $(HANDOFF_PROJECT)/constraints/$(1).sdc $(call handoff_liberty,$(2)) \
+    $(addprefix $(HANDOFF_SCRIPTS)/,timing_model.tcl parasitics.tcl)
+	MODE=$(1) CORNER=$(2) DATABASE=$(HANDOFF_DATABASE) SPEF=$(call handoff_spef,$(2)) \
+	  SDC=$(HANDOFF_PROJECT)/constraints/$(1).sdc LIBERTY_FILES="$(call handoff_liberty,$(2))" OUTPUT=$$@ \
 	  $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/timing_model.tcl \
-	  > $(HANDOFF_LOGS)/vpc_slice_$(1).log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/vpc_slice_$(1).log; exit 1; }
-	grep -E '^(NOTE|$(1) |$$@)' $(HANDOFF_LOGS)/vpc_slice_$(1).log
+	  > $(HANDOFF_LOGS)/vpc_slice_$(1)_$(2).log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/vpc_slice_$(1)_$(2).log; exit 1; }
+	grep -E '^$$@' $(HANDOFF_LOGS)/vpc_slice_$(1)_$(2).log
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing_view,$(mode),$(corner)))))
 
-# The view's session has read and checked the SPEF before it is copied.
+# PARASITICS
+# The timing views have read and checked each SPEF before it is copied.
 define handoff_parasitics
-$(HANDOFF_DIR)/vpc_slice_$(1).spef: $(handoff_spef_$(1)) $(HANDOFF_DIR)/vpc_slice_$(1).lib
-	cp $$< $$@
+$(HANDOFF_DIR)/vpc_slice_$(1).spef: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vpc_slice_$(mode)_$(1).lib)
+	cp $(call handoff_spef,$(1)) $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(if $(handoff_spef_$(corner)),$(eval $(call handoff_parasitics,$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(corner))))
 
-# CONSTRAINTS AND SCAN CHAINS
-$(HANDOFF_DIR)/vpc_slice_%.sdc: $(HANDOFF_PROJECT)/constraints/%.sdc $(HANDOFF_SOURCES)
-	cp $< $@
+# CONSTRAINTS AND PORT SLACK
+# The slow corner's session also writes the mode's SDC.
+define handoff_constraints
+$(HANDOFF_LOGS)/ports_$(1)_$(2).tsv: $(HANDOFF_SOURCES) $(HANDOFF_PROJECT)/constraints/$(1).sdc $(call handoff_liberty,$(2)) \
+    $(addprefix $(HANDOFF_SCRIPTS)/,constraints.tcl parasitics.tcl)
+	MODE=$(1) CORNER=$(2) DATABASE=$(HANDOFF_DATABASE) SPEF=$(call handoff_spef,$(2)) \
+	  SDC=$(HANDOFF_PROJECT)/constraints/$(1).sdc LIBERTY_FILES="$(call handoff_liberty,$(2))" PORTS_OUTPUT=$$@ \
+	  $(if $(filter slow,$(2)),SDC_OUTPUT=$(HANDOFF_DIR)/vpc_slice_$(1).sdc) \
+	  $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/constraints.tcl \
+	  > $(HANDOFF_LOGS)/constraints_$(1)_$(2).log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/constraints_$(1)_$(2).log; exit 1; }
+	grep -E '^$(HANDOFF_DIR)' $(HANDOFF_LOGS)/constraints_$(1)_$(2).log
+	$(if $(filter slow,$(2)),tail -n +2 $(HANDOFF_DIR)/vpc_slice_$(1).sdc \
+	  | cmp -s - $(HANDOFF_SIGNOFF)/timing/$(1)/$(handoff_cells_slow)/effective.sdc \
+	  || { echo "FAIL vpc_slice_$(1).sdc differs from the SDC that sign-off timed at the slow corner"; exit 1; })
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
+  $(eval $(call handoff_constraints,$(mode),$(corner)))))
 
-# Sixteen chains, each line a chain, position, group and flop.
-$(HANDOFF_DIR)/scan_chains.txt: $(FINAL_DIR)/scan_chains.txt $(HANDOFF_SOURCES)
-	awk '/^#/ { next } NF != 4 { bad = 1 } !($$1 in seen) { seen[$$1] = 1; chains++ } END { exit bad || chains != 16 }' $< \
-	  || { echo "FAIL $< does not list sixteen chains of chain, position, group and flop"; exit 1; }
-	cp $< $@
+$(HANDOFF_DIR)/vpc_slice_%.sdc: $(HANDOFF_LOGS)/ports_%_slow.tsv
+	test -s $@
+
+# SCAN CHAINS
+$(HANDOFF_DIR)/vpc_slice_scan_chains.txt: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)/scan_chains.tcl \
+    $(HANDOFF_PROJECT)/flow/scan_groups.tcl
+	DATABASE=$(HANDOFF_DATABASE) FLOW_CHAINS=$(HANDOFF_FINAL)/scan_chains.txt CHAINS_OUTPUT=$@ \
+	  GROUPS_OUTPUT=$(HANDOFF_DIR)/vpc_slice_scan_groups.txt $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/scan_chains.tcl \
+	  > $(HANDOFF_LOGS)/scan_chains.log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/scan_chains.log; exit 1; }
+	grep -E '^$(HANDOFF_DIR)' $(HANDOFF_LOGS)/scan_chains.log
+
+$(HANDOFF_DIR)/vpc_slice_scan_groups.txt: $(HANDOFF_DIR)/vpc_slice_scan_chains.txt
+	test -s $@
+
+# REPORTS
+# Collected again on every run, so that the index names the current commit.
+$(HANDOFF_REPORTS)/README.txt: handoff-sources $(HANDOFF_SOURCES) $(HANDOFF_PORT_TABLES) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vpc_slice_$(mode).sdc)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/reports.py --build $(HANDOFF_BUILD) --commit $(HANDOFF_COMMIT) \
+	  --handoff $(HANDOFF_DIR) --limits $(HANDOFF_LIMITS)
+
+# CONSISTENCY
+# The views must all be there, agree on the ports, and the SDCs must stand
+# alone: a fresh session reads each without the project's procedures.
+handoff-check:
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_views.py $(HANDOFF_DIR)
+	for mode in $(HANDOFF_MODES); do \
+	  SDC=$(HANDOFF_DIR)/vpc_slice_$$mode.sdc DATABASE=$(HANDOFF_DATABASE) LIBERTY_FILES="$(call handoff_liberty,slow)" \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/check_sdc.tcl > $(HANDOFF_LOGS)/check_sdc_$$mode.log 2>&1 \
+	    || { tail -n 25 $(HANDOFF_LOGS)/check_sdc_$$mode.log; exit 1; }; \
+	  ! grep -E 'WARNING|ERROR' $(HANDOFF_LOGS)/check_sdc_$$mode.log || { echo "FAIL vpc_slice_$$mode.sdc does not read cleanly alone"; exit 1; }; \
+	  grep -E '^$(HANDOFF_DIR)' $(HANDOFF_LOGS)/check_sdc_$$mode.log; \
+	done

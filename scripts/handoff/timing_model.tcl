@@ -1,3 +1,5 @@
+source [file dirname [info script]]/parasitics.tcl
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
@@ -30,60 +32,10 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 # PARASITICS
-# Sign-off writes '|' as the divider where a flat name holds a slash, so the
-# divider is taken from the SPEF header.
-set spef [string trim $::env(SPEF)]
-if {$spef ne ""} {
-  if {![file readable $spef]} {
-    error "SPEF names $spef, which can't be read"
-  }
-  if {[file mtime $spef] < [file mtime $database]} {
-    error "$spef is older than $database, so it was not extracted from it"
-  }
-  set header [open $spef]
-  set divider /
-  while {[gets $header line] >= 0 && ![string match {\*D_NET*} $line]} {
-    regexp {^\*DIVIDER\s+(\S)} $line -> divider
-  }
-  close $header
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
-  set parasitics "extracted ([file tail $spef])"
+read_parasitics $::env(SPEF) $database
+set parasitics "extracted parasitics ([file tail $::env(SPEF)])"
 
-  # Nets without loads (dummy tree loads, unread inputs) carry no parasitics
-  # in any SPEF. Every other driver must be annotated.
-  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-    error "can't read the parasitic annotation report"
-  }
-  set missing {}
-  foreach name [lrange [split [string trim $annotation] \n] 1 end] {
-    set name [string trim $name]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects [sta::find_pin $name]]
-    if {$net in {"" NULL}} {
-      continue
-    }
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    if {$loads} {
-      lappend missing $name
-    }
-  }
-  if {[llength $missing]} {
-    error "[llength $missing] loaded nets have no parasitics in $spef, among them those driven by [join [lrange $missing 0 4] {, }]"
-  }
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-  puts "NOTE: $corner view rests on the placement estimate, not on extracted parasitics"
-}
-
-# FUNCTIONAL CONSTRAINTS
+# CONSTRAINTS
 # The ports get no driving cell here. write_timing_model adds a port's driver
 # to every arc from that port, so a driver on core_clk would lengthen every
 # clock-to-output arc and one on a data input would shorten its hold arcs,
@@ -97,15 +49,18 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Source latency belongs to the chip, not to the model.
+# Source latency belongs to the chip, not to the model. In shift it is the
+# chip's 0.15 ns tolerance on the scan clocks.
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name vpc_slice_$corner -cell_name vpc_slice $output.part
+write_timing_model -library_name vpc_slice_${mode}_$corner -cell_name vpc_slice $output.part
 
 # PORTS IN THE VIEW
-# Every signal port of the block must appear as a pin of the model, and both
-# functional clocks must relate to checks and clocked outputs.
+# Every signal port of the block must appear as a pin of the model, and the
+# mode's clocks must relate to checks and clocked outputs: both functional
+# clocks in func, and in shift the chain heads on scan_clk[3] and the chain
+# tails on scan_clk[0].
 set model [open $output.part]
 set text [read $model]
 close $model
@@ -127,13 +82,21 @@ foreach bterm [$block getBTerms] {
 if {[llength $missing]} {
   error "$output.part lacks [llength $missing] of the $ports block ports, among them [join [lrange $missing 0 4] {, }]"
 }
-foreach clock {core_clk apb_clk} {
-  foreach kind {setup_rising hold_rising rising_edge} {
-    set count [regexp -all "related_pin\\s*:\\s*\"?$clock\"?\\s*;\\s*\[^\}\]*timing_type\\s*:\\s*\"?$kind\\M" $text]
-    if {!$count} {
-      error "$output.part has no $kind arc on $clock"
-    }
-    puts [format "%-6s %-8s %-13s %5d arcs" $corner $clock $kind $count]
+set arcs {}
+foreach {-> clock kind} [regexp -all -inline {related_pin\s*:\s*"?([^";\s]+)"?\s*;\s*[^\}]*?timing_type\s*:\s*"?(\w+)} $text] {
+  dict incr arcs "$clock $kind"
+}
+foreach key [lsort [dict keys $arcs]] {
+  puts [format "%-6s %-5s %-12s %-20s %5d arcs" $corner $mode {*}$key [dict get $arcs $key]]
+}
+set required [dict get {
+  func {{core_clk setup_rising} {core_clk hold_rising} {core_clk rising_edge}
+        {apb_clk setup_rising} {apb_clk hold_rising} {apb_clk rising_edge}}
+  shift {{scan_clk[3] setup_rising} {scan_clk[3] hold_rising} {scan_clk[0] rising_edge}}
+} $mode]
+foreach key $required {
+  if {![dict exists $arcs $key]} {
+    error "$output.part has no [lindex $key 1] arc on [lindex $key 0]"
   }
 }
 
@@ -163,11 +126,11 @@ set text [string map [list $nominal_line $nominal_line$voltage_maps] $text]
 
 # GENERATOR LINE AND PARASITICS
 set model [open $output w]
-puts $model "/* Generated by scripts/handoff/timing_model.tcl from [file tail $database], func mode, $corner corner, $parasitics */"
+puts $model "/* Generated by scripts/handoff/timing_model.tcl from [file tail $database], $mode mode, $corner corner, $parasitics */"
 puts -nonewline $model $text
 close $model
 file delete $output.part
 
 # READ BACK
 read_liberty $output
-puts "$output: $ports ports, $parasitics"
+puts "$output: $ports ports, $mode mode, $corner corner, $parasitics"
