@@ -97,6 +97,6 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make route` | global and detailed routing, antenna repair and fill |
 | `make final` | the ECO on the routed database (capture hold, then functional setup and hold), final database and GDS |
 | `make signoff` | the final database, the sign-off command and every check above |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF, mode SDCs and the scan chain file in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, SPEF, stand-alone mode SDCs, chain and group files and the reports in `build/handoff`, checked against each other (`HANDOFF_BUILD=folder` takes another run folder, `-j3` runs three sessions at once) |
 
 Build outputs go to `build/`, which is not committed.
