@@ -105,19 +105,18 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(corner))))
 
 # CONSTRAINTS AND PORT SLACK
-# The slow corner's session also writes the mode's SDC.
+# The slow corner's session also writes the mode's SDC and compares it with
+# the one that sign-off timed.
 define handoff_constraints
 $(HANDOFF_LOGS)/ports_$(1)_$(2).tsv: $(HANDOFF_SOURCES) $(HANDOFF_PROJECT)/constraints/$(1).sdc $(call handoff_liberty,$(2)) \
     $(addprefix $(HANDOFF_SCRIPTS)/,constraints.tcl parasitics.tcl)
 	MODE=$(1) CORNER=$(2) DATABASE=$(HANDOFF_DATABASE) SPEF=$(call handoff_spef,$(2)) \
 	  SDC=$(HANDOFF_PROJECT)/constraints/$(1).sdc LIBERTY_FILES="$(call handoff_liberty,$(2))" PORTS_OUTPUT=$$@ \
-	  $(if $(filter slow,$(2)),SDC_OUTPUT=$(HANDOFF_DIR)/vpc_slice_$(1).sdc) \
+	  $(if $(filter slow,$(2)),SDC_OUTPUT=$(HANDOFF_DIR)/vpc_slice_$(1).sdc \
+	    SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/timing/$(1)/$(handoff_cells_slow)/effective.sdc) \
 	  $(OPENROAD_HANDOFF) $(HANDOFF_SCRIPTS)/constraints.tcl \
 	  > $(HANDOFF_LOGS)/constraints_$(1)_$(2).log 2>&1 || { tail -n 25 $(HANDOFF_LOGS)/constraints_$(1)_$(2).log; exit 1; }
 	grep -E '^$(HANDOFF_DIR)' $(HANDOFF_LOGS)/constraints_$(1)_$(2).log
-	$(if $(filter slow,$(2)),tail -n +2 $(HANDOFF_DIR)/vpc_slice_$(1).sdc \
-	  | cmp -s - $(HANDOFF_SIGNOFF)/timing/$(1)/$(handoff_cells_slow)/effective.sdc \
-	  || { echo "FAIL vpc_slice_$(1).sdc differs from the SDC that sign-off timed at the slow corner"; exit 1; })
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
   $(eval $(call handoff_constraints,$(mode),$(corner)))))

@@ -76,7 +76,7 @@ write("timing_summary.txt", "\n".join(summary) + "\n", "worst setup and hold sla
 # The budgets come from the written SDC, the slack from the constraints
 # sessions at both corners, one row for each bus and budget.
 delay_line = re.compile(r"^set_(input|output)_delay\s+(\S+)\s+-clock \[get_clocks \{([^}]*)\}\](.*?)\[get_ports \{([^}]*)\}\]\s*$")
-bound_line = re.compile(r"^set_max_delay\s+(\S+)\s.*-from \[get_ports \{([^}]*)\}\]")
+bound_line = re.compile(r"^set_max_delay\s.*-from \[get_ports \{([^}]*)\}\]\s+(\S+)\s*$")
 for mode in MODES:
     budgets = {}
     sdc = source(os.path.join(args.handoff, f"vpc_slice_{mode}.sdc"))
@@ -91,8 +91,8 @@ for mode in MODES:
                 continue
             found = bound_line.match(line)
             if found:
-                for port in found.group(2).split():
-                    budgets.setdefault(port, {"clock": "-"})["bound"] = float(found.group(1))
+                for port in found.group(1).split():
+                    budgets.setdefault(port, {"clock": "-"})["bound"] = float(found.group(2))
     slack = {}
     for corner in CORNERS:
         table = source(os.path.join(logs, f"ports_{mode}_{corner}.tsv"))
