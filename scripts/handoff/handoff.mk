@@ -12,8 +12,6 @@ HANDOFF_DIR ?= build/handoff
 
 HANDOFF_FINAL = $(HANDOFF_BUILD)/flow/results/ihp-sg13g2/vpc_slice/base
 HANDOFF_SIGNOFF = $(HANDOFF_BUILD)/signoff/vpc_slice
-HANDOFF_STA = $(HANDOFF_BUILD)/sta
-HANDOFF_SHIFT_IR = $(HANDOFF_BUILD)/power_checks/shift_ir
 HANDOFF_DATABASE = $(HANDOFF_FINAL)/6_final.odb
 HANDOFF_LIMITS = $(HANDOFF_PROJECT)/signoff/vpc_slice.limits.toml
 
