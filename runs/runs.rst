@@ -132,5 +132,5 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,
 ``06_connected_fences.rst``, ``07_timing_driven.rst``,
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst``,
-``10_clean_build.rst`` (with run 11) and ``12_handoff.rst`` (hand-off views
+``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
 from run 10's database, no new layout).

@@ -1,7 +1,7 @@
 Hand-off views from run 10
 ==========================
 
-Run 12 builds the hand-off views of ``vpc_slice`` with ``make handoff`` from
+We built the hand-off views of ``vpc_slice`` with ``make handoff`` from
 run 10's routed database (commit 0b29b85), with no new layout. It read the
 final database, GDS, netlist and chain record of run 10's flow, sign-off's
 SPEF at the three corners, its timing reports and IR logs, and the project
