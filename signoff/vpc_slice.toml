@@ -8,11 +8,15 @@ odb = "build/flow/results/ihp-sg13g2/vpc_slice/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/vpc_slice/base/6_final.gds"
 
 # MACROS
+# The models wrap the kit's behavioural core with a check of the macro's rule
+# around a change of A_BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/vpc_macro_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/vpc_macro_models.sv"
 
 # NETLIST
 [[allow]]

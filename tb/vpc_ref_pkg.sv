@@ -5,6 +5,10 @@ package vpc_ref_pkg;
 
   localparam int TONES = 128;
 
+  // CORE RESET FOR THE MACRO MODELS
+  int core_reset_falls = 0;
+  bit core_reset_low = 1'b0;
+
   typedef logic [31:0] anchor_table_t [128][16];  // APB words, I in [15:0]
   typedef logic [15:0] weight_table_t [16][4];
   typedef logic [95:0] symbol_t [TONES];

@@ -665,12 +665,16 @@ module vpc_slice_tb;
   endtask
 
   // RESETS
+  // The macro models learn of the reset through the package, ahead of the design.
   task automatic core_reset_pulse(input real length);
+    core_reset_falls++;
+    core_reset_low = 1'b1;
     core_rst_n = 1'b0;
     core_fall_time = $realtime;
     model_core_reset();
     #(length);
     core_rst_n = 1'b1;
+    core_reset_low = 1'b0;
     core_rise_time = $realtime;
     core_rise_cycle = core_cycle;
     core_rise_clean = $realtime != core_edge_time;
