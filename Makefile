@@ -5,6 +5,7 @@ include scripts/sta/sta.mk
 include scripts/power/power.mk
 include scripts/layout/layout.mk
 include scripts/handoff/handoff.mk
+include formal/formal.mk
 
 CONFIG = signoff/vpc_slice.toml
 SIGNOFF = signoff run $(CONFIG)
