@@ -271,9 +271,10 @@ in the "Clocks and resets" section of Interface of vpc_slice.
 There are two sign-off modes.
 
 - ``func`` sets ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis.
-- ``shift`` sets ``test_mode`` = 1 by case analysis. ``scan_en`` is left free
-  with an 8 ns budget on ``scan_clk3``, so that its tree to the flops and clock
-  gates is timed.
+- ``shift`` sets ``test_mode`` = 1 and ``scan_en`` = 1 by case analysis, so
+  every flop takes its scan input and every clock gate is open. The enable's
+  own tree to the flops and clock gates is timed by ``make scan-enable``, which
+  frees ``scan_en`` and gives it an 8 ns budget on ``scan_clk3``.
 
 Capture uses four aligned clock pulses and is not a sign-off mode. Its hold
 risk is covered by a separate run (see Checks).
@@ -355,7 +356,10 @@ macro faces a channel of logic and no vertical route crosses a macro.
   symbol buffer, from the west edge to the east edge. The bus is routed in
   this band, not over the SRAMs, so Metal5 over the macros stays with the
   grid and the bus has repeater rows along its whole length. Stage 1 sits
-  near a third of the width and stage 2 near two thirds.
+  near a third of the width and stage 2 near two thirds, each fenced for
+  global placement in a 200 um strip of the band at the side of the centre
+  column. Left free, the placer put them at the core's edges (run 10), where
+  their clock came 0.63 ns after the group's mean through two channel mouths.
 - Narrow gaps between macro backs get placement blockages.
 - Rows stop 2.5 um short of every macro. The SRAMs' NWell reaches past their
   edge, and a flipped row beside it left less PWell between the two than the
@@ -604,11 +608,22 @@ Changes since the freeze:
        ``u_regs.response_rdata``. Sign-off's rtl check could not pair the
        netlist's names of those two-dimensional register arrays with the
        RTL (137 registers differ, 68 without a partner).
+   * - e364de8
+     - Each weight-table row's clock gates take their enable from a
+       register of that row, set one ``core_clk`` cycle after the request.
+       The row is written one cycle later, while the request is still held.
+     - Run 10 sign-off: func setup -0.81 ns from ``u_regs.run`` through the
+       request decode to the enables of the row gates' copies, whose clock
+       pins sit early in the tree and whose five-flop copies doubled each
+       enable's load.
 
 The outline and the supply taps are fixed with the RTL:
 
 - Die 2,552.64 x 1,288.98 um (3.290 mm2), core 2,532.48 x 1,266.30 um with
-  10 um margins, 51.9% utilization at the start of placement.
+  margins of 10.08 um (21 sites) and 11.34 um (3 rows), 51.9% utilization at
+  the start of placement. The flow takes these as numbers (``DIE_AREA`` and
+  ``CORE_AREA``), and ``make floorplan-final`` reports the utilization that
+  results.
 - Taps on the block's TopMetal1 straps, 10 x 10 um each, centres in um:
 
 .. list-table::

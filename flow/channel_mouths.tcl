@@ -125,7 +125,11 @@ proc signal_nets {} {
 # Such a net is given a buffer at the mouth of each channel that it leaves
 # or enters across a macro, before the trees are balanced, so that the
 # balance measures it. A net that enters a channel from the centre already
-# runs through the mouth and is left alone.
+# runs through the mouth and is left alone. Loads in another channel of the
+# column get a buffer at their own channel's mouth, because in run 10 they
+# shared the driver's mouth buffer and a spine buffer inside the driver's
+# channel, whose net then doubled back through both mouths (bank 2's copy 1
+# clock 0.54 ns after its group's mean).
 proc across_macros {channel x} {
   lassign [lindex $::channels $channel] x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1}]
@@ -191,7 +195,9 @@ if {[info exists ::mouth_clock_nets] && $::mouth_clock_nets} {
     dict for {channel entries} $loads {
       foreach entry $entries {
         lassign $entry iterm x
-        if {$from >= 0 && $channel != $from && ($channel >= 0 || [across_macros $from $x])} {
+        if {$from >= 0 && $channel >= 0 && $channel != $from} {
+          dict lappend enter $channel $iterm
+        } elseif {$from >= 0 && $channel < 0 && [across_macros $from $x]} {
           lappend away $iterm
         } elseif {$from < 0 && $channel >= 0 && [across_macros $channel $driver_x]} {
           dict lappend enter $channel $iterm
@@ -320,7 +326,19 @@ foreach net [signal_nets] {
 }
 
 # Entering a channel, which also takes the nets of the buffers above. A
-# buffer at a channel's own mouth may drive into it.
+# buffer at a channel's own mouth may drive into it. One that drives macro
+# pins is a buf_4, because the write data and BIST address run along the whole
+# channel to both copies, and in run 10 such nets reached 1.0 ns of slew at
+# the macros' pins against their limit of 0.595 ns.
+proc mouth_cell {iterms} {
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return sg13g2_buf_4
+    }
+  }
+  return sg13g2_buf_2
+}
+
 foreach net [signal_nets] {
   lassign [net_channels $net] driver driver_mouth loads
   if {$driver eq "" || $driver >= 0} {
@@ -328,7 +346,7 @@ foreach net [signal_nets] {
   }
   dict for {channel iterms} $loads {
     if {$channel >= 0 && $channel != $driver_mouth} {
-      buffer_at_mouth $net $channel $iterms
+      buffer_at_mouth $net $channel $iterms [mouth_cell $iterms]
     }
   }
 }

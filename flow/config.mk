@@ -39,12 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The first core is a placeholder. floorplan.tcl sizes the real one once the
-# scan swap and buffer removal have settled the cell area.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 10
-export TARGET_UTILIZATION = 52
+# The outline was fixed at RTL freeze, from run 09's cells at 52% and 2:1,
+# and the supply taps stand on its straps, so the die and core are given as
+# numbers. The margins are whole sites across and whole rows up.
+export DIE_AREA = 0 0 2552.64 1288.98
+export CORE_AREA = 10.08 11.34 2542.56 1277.64
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -91,6 +90,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+
+# The repairs estimate wires from placement, and sign-off's extraction of
+# run 10 found 44 slew and 22 capacitance misses on nets that they had
+# passed, at the SRAM pins and on long nets, so design rules are repaired
+# with a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 # The layer adjustments of fastroute.tcl are set at the floorplan and kept in
