@@ -570,6 +570,19 @@ Bench runs compare with the reference model on RTL and on the final netlist.
    * - ``test=passthrough``
      - Two cycles of latency, and flow through a core reset
 
+The bench's models of the two SRAM macros wrap the kit's behavioural core
+with a check of the datasheet's rule around a change of ``A_BIST_EN`` (no
+access, ``A_MEN`` and ``A_BIST_MEN`` low, at the edge before and after it) at
+every instance. A change that a core reset makes is not judged, because the
+macros are undefined after such a reset.
+
+Sign-off's mutants check leaves survivors that no run can catch, because
+they change no output. ``make formal`` proves this with SBY for three of them
+(the ``u_anchor.read_return`` load after a write, ``bist_hold`` held for one
+cycle only, and the ``u_apb`` request reloaded in wait states under APB3's
+rule of a stable address and data). The other survivors are listed with
+their reasons in the run records.
+
 Flow checks are shift-mode STA at both corners, the stagger script (both
 corners, both ends of the chip's tolerance, APB flops counted) and the chain
 script (link order, lengths, chain ends and a shift simulation of an

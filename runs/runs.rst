@@ -132,4 +132,6 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,
 ``06_connected_fences.rst``, ``07_timing_driven.rst``,
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst`` and
-``10_clean_build.rst`` (with run 11).
+``10_clean_build.rst`` (with run 11). ``12_test_work.rst`` records the
+macro rule check in the bench and the proofs of surviving mutants, with no
+flow run.
