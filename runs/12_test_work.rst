@@ -106,6 +106,8 @@ Commands on the final branch, from an empty output folder each:
   runs), 2,048 cycles a symbol.
 - ``signoff run signoff/vpc_slice.toml --only mutants --out
   build/so_mutants_final``: pass.
+- ``signoff run signoff/vpc_slice.toml --only coverage --out
+  build/so_coverage_final``: 505 of 505 lines and 187 of 187 branches.
 - ``make formal``: exit 0, every task at its expected end.
 
 .. list-table::
