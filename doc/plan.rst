@@ -577,10 +577,11 @@ every instance. A change that a core reset makes is not judged, because the
 macros are undefined after such a reset.
 
 Sign-off's mutants check leaves survivors that no run can catch, because
-they change no output. ``make formal`` proves this with SBY for three of them
+they change no output. ``make formal`` proves this with SBY for four of them
 (the ``u_anchor.read_return`` load after a write, ``bist_hold`` held for one
-cycle only, and the ``u_apb`` request reloaded in wait states under APB3's
-rule of a stable address and data). The other survivors are listed with
+cycle only, the ``u_apb`` request reloaded in wait states under APB3's rule
+of a stable address and data, and ``held_error`` loaded in every cycle under
+the minimum reset lengths and the clock ratio). The other survivors are listed with
 their reasons in the run records.
 
 Flow checks are shift-mode STA at both corners, the stagger script (both

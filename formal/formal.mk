@@ -1,5 +1,5 @@
 FORMAL_CPUS ?= 8-11
-FORMAL_PROOFS = apb_request mbist_hold anchor_read_return
+FORMAL_PROOFS = apb_request apb_held_error mbist_hold anchor_read_return
 
 .PHONY: formal
 

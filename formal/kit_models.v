@@ -71,8 +71,15 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   assign A_DOUT = data;
 endmodule
 
-// FIRST STEP
-// read_slang has no $initstate, so the proofs take it from here.
+// PROOF HELPERS
+// read_slang has neither $initstate nor the global clock, so the proofs take
+// them from here.
 module power_up_step (output first);
   assign first = $initstate;
+endmodule
+
+module previous_step (input value, output previous);
+  reg held;
+  always @($global_clock) held <= value;
+  assign previous = held;
 endmodule

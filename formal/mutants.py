@@ -14,6 +14,10 @@ MUTANTS = {
     "vpc_apb_acknowledge": ("vpc_apb",
         "assign start_request = access && !request_level && core_running && !acknowledge_sync;",
         "assign start_request = access && !request_level && core_running;"),
+    # survivor: 'pending && response_valid' stuck at 1 in u_apb.held_error
+    "vpc_apb_held_error": ("vpc_apb",
+        "      held_error <= response_error;\n    end\n  end\n",
+        "    end\n    held_error <= response_error;\n  end\n"),
     # survivor: '!macro_write[macro]' stuck at 1 in u_anchor.read_return (two draws)
     "vpc_anchor_read_return": ("vpc_anchor",
         "read_return[macro] <= macro_enable[macro] && !macro_write[macro];",

@@ -4,7 +4,8 @@ Macro rule check and proofs of surviving mutants
 Run 10 left six mutants alive in sign-off's mutants check, four of them
 listed as equivalent by reasoning only and one as a gap in the bench. We gave
 the bench a check of the SRAM macros' rule around ``A_BIST_EN`` and proved
-three of the others equivalent with SBY. The RTL is that of main after the
+three of the others equivalent with SBY, and a fourth that the new draw
+brought. The RTL is that of main after the
 registered weight-table row enables (commit e364de8), merged into this branch
 before the final runs. No flow was run.
 
@@ -45,7 +46,7 @@ Proofs
 
 ``make formal`` writes each mutant as a renamed copy of its RTL module
 (``formal/mutants.py``, which stops if the changed line is not found exactly
-once) and runs three SBY proofs on CPUs 8 to 11 with ``abc pdr``. The two
+once) and runs four SBY proofs on CPUs 8 to 11 with ``abc pdr``. The two
 larger proofs place the mutant module inside the whole ``vpc_slice`` beside
 the original, fed from the original's inputs, and compare its outputs where
 the slice reads them. Both clocks are free in every proof (``multiclock
@@ -70,23 +71,32 @@ a reader there.
        ``apb_wdata`` hold from the setup phase to the edge that samples
        ``apb_ready``, unless ``apb_rst_n`` falls. All seven outputs of
        ``vpc_apb`` compared.
-     - PASS in 11 s
+     - PASS in 12 s
      - the same proof without the APB3 rule: FAIL at step 8
        (``request_write``); ``!acknowledge_sync`` dropped from
        ``start_request``: FAIL at step 20
+   * - ``apb_held_error``
+     - ``'pending && response_valid'`` stuck at 1 in ``u_apb.held_error``,
+       which loads ``held_error`` in every cycle. Assumed: the APB3 rule,
+       ``core_rst_n`` low for five ``apb_clk`` edges and ``apb_rst_n`` for
+       three, and two to fourteen ``core_clk`` edges in each ``apb_clk``
+       period. All outputs of ``u_apb`` compared.
+     - PASS in 14 min 35 s
+     - the same proof without the clock ratio: FAIL at step 42
+       (``apb_slverr``)
    * - ``mbist_hold``
      - held value of ``u_mbist.bist_hold`` stuck at 0 (sign-off's "stuck at
        0 in RELEASE"), which keeps ``bist_hold`` high in HOLD only. All
        outputs of ``u_mbist`` compared, and ``bist_hold`` wherever one of the
        twelve wrappers is enabled.
-     - PASS in 81 s
+     - PASS in 97 s
      - ``bist_hold`` never set: FAIL at step 17 (BMC), a symbol store in the
        cycle of the BIST start reaches its macro
    * - ``anchor_read_return``
      - ``!macro_write`` stuck at 1 in ``u_anchor.read_return`` (two draws).
        ``coefficient`` and every macro pin compared in each cycle, and
        ``access_rdata`` where ``u_regs`` takes it
-     - PASS in 14 min 17 s
+     - PASS in 11 min 52 s
      - ``read_return`` stuck at 0: FAIL at frame 23 (BMC) on
        ``access_rdata``
 
@@ -108,7 +118,9 @@ Commands on the final branch, from an empty output folder each:
   build/so_mutants_final``: pass.
 - ``signoff run signoff/vpc_slice.toml --only coverage --out
   build/so_coverage_final``: 505 of 505 lines and 187 of 187 branches.
-- ``make formal``: exit 0, every task at its expected end.
+- ``make formal``, run as two calls side by side with ``FORMAL_PROOFS``
+  split (``apb_held_error`` alone, and the other three): exit 0 from both,
+  every task at its expected end.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +151,15 @@ What remains
   1 (109): proved equivalent by ``make formal``, the last under the APB3
   rule.
 - ``'pending && response_valid'`` stuck at 1 in ``u_apb.held_error`` (110),
-  new in this draw. With it ``held_error`` follows ``response_error`` in
-  every cycle. An SBY run of the same kind finds outputs that differ, each
-  time through a request that the core answers after the APB side has given
-  it up, whose late acknowledge then completes the next transfer with the
-  old response. The counterexamples needed, in turn, a core reset shorter
-  than its 100 ns minimum, an APB reset of one step, and a ``core_clk``
-  slower than ``apb_clk``. We did not settle whether it survives the
-  interface's reset lengths and clock ratio, and it stays a survivor.
+  new in this draw: proved equivalent by ``make formal`` under the
+  interface's minimum reset lengths, its clock ratio and the APB3 rule. The
+  reset lengths and the ratio are each needed. Without them SBY found traces in which a request that
+  the APB side has given up (refused at a short core reset, or cut by a short
+  APB reset, or still unseen by a slow ``core_clk``) is answered late, and
+  its acknowledge completes the next transfer with the old response. In the
+  original design that transfer then reports the old response too, so these
+  traces show a hazard outside the interface's rules, not a difference
+  confined to the mutant.
 
 Not checked: the gate-level runs with the new macro models, since this build
 folder has no netlist, and the proofs in test mode.

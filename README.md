@@ -89,7 +89,7 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `bash .ci/run` | the test command: model self-test, bench and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make check-model` | reference model self-test and golden vectors |
 | `make bench` | `signoff run --only lock,design,bench,coverage` |
-| `make formal` | SBY proofs that three surviving mutants change no output, each beside a non-equivalent mutant that must fail |
+| `make formal` | SBY proofs that four surviving mutants change no output, each with a bad input that must fail |
 | `make place` | synthesis, floorplan, scan swap, grid and placement, with placed timing per mode |
 | `make place-check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
