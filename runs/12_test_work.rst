@@ -5,9 +5,9 @@ Run 10 left six mutants alive in sign-off's mutants check, four of them
 listed as equivalent by reasoning only and one as a gap in the bench. We gave
 the bench a check of the SRAM macros' rule around ``A_BIST_EN`` and proved
 three of the others equivalent with SBY, and a fourth that the new draw
-brought. The RTL is that of main after the
-registered weight-table row enables (commit e364de8), merged into this branch
-before the final runs. No flow was run.
+brought. The RTL is that of main after the registered weight-table row
+enables (commit e364de8), merged into this branch before the final runs. No
+flow was run.
 
 Macro rule check
 ----------------
