@@ -133,4 +133,6 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``06_connected_fences.rst``, ``07_timing_driven.rst``,
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst``,
 ``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
-from run 10's database, no new layout).
+from run 10's database, no new layout). ``test_work.rst`` records the macro
+rule check in the bench and the proofs of surviving mutants, with no flow
+run.
