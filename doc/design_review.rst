@@ -160,6 +160,17 @@ plan or in Interface of vpc_slice, and no requirement was eased.
        run 10 that round added 15 buffers, and the final database passes at
        both corners.
      - ``make capture-hold`` at both corners, run 10
+   * - S7
+     - Outside the interface's rules (a core reset or an APB reset shorter
+       than its minimum, or ``core_clk`` slower than ``apb_clk``), a request
+       that the APB side has given up can be answered late, and its
+       acknowledge then completes the next transfer with the old response.
+       Found by the SBY proof of a mutant in ``u_apb``.
+     - low
+     - None in the RTL. The minimum reset lengths and the clock ratio stand
+       in the specification ("Clocks and resets" in Interface of
+       vpc_slice) and in the integration notes, and the proof assumes them.
+     - ``make formal`` (``apb_held_error``), with and without the assumptions
 
    * - L1
      - One lane, after a swap at a symbol boundary: a shadow read accepted in
