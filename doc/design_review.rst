@@ -167,7 +167,7 @@ plan or in Interface of vpc_slice, and no requirement was eased.
        acknowledge then completes the next transfer with the old response.
        Found by the SBY proof of a mutant in ``u_apb``.
      - low
-     - None in the RTL. The minimum reset lengths and the clock ratio stand
+     - None in the RTL. The minimum reset lengths and the two clock rates stand
        in the specification ("Clocks and resets" in Interface of
        vpc_slice) and in the integration notes, and the proof assumes them.
      - ``make formal`` (``apb_held_error``), with and without the assumptions
