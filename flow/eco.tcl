@@ -168,6 +168,15 @@ dict for {name net} $touched {
 puts "ECO $mode: $unwired nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+
+# With every wire gone, the functional round routes globally afresh, as the
+# route stage did. In run 13c the incremental route of all nets ended with
+# congestion (GRT-0115), and once the antenna repair had rerouted its diodes'
+# nets the detailed route refused the congested guides (DRT-0352).
+if {$mode eq "func"} {
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
 global_connect
 
 # ROUTE
