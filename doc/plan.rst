@@ -381,9 +381,14 @@ macro faces a channel of logic and no vertical route crosses a macro.
 - Placement is timing-driven, and the flow has no repair at global route.
   The last setup and hold fixes are an ECO on the routed database, with
   extracted parasitics. It also buffers every port that switches and still
-  meets logic directly, and then routes every net again from its guides,
-  because an incremental route of the touched nets alone stopped on existing
-  wires at the macro pin edges (DRT-1010).
+  meets logic directly, and then routes every net again, globally afresh and
+  then in detail, because an incremental route of the touched nets alone
+  stopped on existing wires at the macro pin edges (DRT-1010), and an
+  incremental global route of every net left congested guides that the
+  detailed route refused after the antenna diodes (DRT-0352, run 13c).
+- After the tree, the setup repair's chained rebuffer cells are removed and
+  setup is repaired again by sizing (run 10's chains read -0.607 ns, -0.056
+  without them).
 
 .. list-table::
    :header-rows: 1

@@ -127,12 +127,53 @@ area without macros. A dash means the stage was not reached.
      - 0 from the router, decks not run
      - -
 
+   * - 12
+     - d8e4497, stages fenced in the centre column
+     - clock tree, stopped
+     - -1.558 (after the tree's repair)
+     - -271.5
+     - -
+     - -
+     - -
+     - -
+
+   * - 13
+     - 6e6e1d8, stages fenced beside the centre column
+     - placement, stopped after the tree
+     - -46.8 (placed, ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - 13b
+     - 6e6e1d8 without the stage fences (trial)
+     - ECO and final database, sign-off not run
+     - -0.627 (ECO's extraction, before its repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - 13c
+     - f828dbc (synthesis and floorplan taken over)
+     - GDS, ECO, full sign-off run, release run and project checks
+     - -1.897 (sign-off, extracted)
+     - -47.05
+     - -0.079 (shift, fast); func +0.013
+     - 0 GCells
+     - 0 from the router and from the kit's deck
+     - 871,140
+
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
 ``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,
 ``06_connected_fences.rst``, ``07_timing_driven.rst``,
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst``,
 ``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
-from run 10's database, no new layout). ``test_work.rst`` records the macro
+from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
+13c). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.
