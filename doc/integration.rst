@@ -1,7 +1,7 @@
 vpc_slice integration notes
 ===========================
 
-.. |run| replace:: run 10
+.. |run| replace:: run 13c
 
 ``vpc_slice`` is delivered as a flat hard block of 2,552.64 x 1,288.98 um with
 12 SRAM macros, signal routing on Metal1 to Metal5 and its own power grid up to
@@ -9,9 +9,10 @@ TopMetal1. The chip provides the clocks, resets, test control and supply
 described here, and can rely on the behaviour at the ports given in Interface
 of vpc_slice.
 
-Measured figures in these notes come from |run| (commit 0b29b85) and name it.
-The block is not signed off yet, and the misses that concern the chip are
-listed under "Open items" below.
+Measured figures in these notes come from |run| (commit f828dbc) and name it.
+Where a figure was not measured again on |run|, the one from run 10 (commit
+0b29b85) stands and names run 10. The block is not signed off yet, and the
+misses that concern the chip are listed under "Open items" below.
 
 Clocks
 ------
@@ -38,7 +39,7 @@ Clocks
 The block balances its own trees. The chip's trees must allow for the
 insertion delay that the Liberty views give as the minimum and maximum clock
 tree path of each clock port. For ``core_clk`` it is 2.11 to 3.11 ns at the
-slow corner and 0.92 to 1.36 ns at the fast corner (|run|).
+slow corner and 0.92 to 1.36 ns at the fast corner (run 10).
 
 Shift clocks
 ~~~~~~~~~~~~
@@ -52,11 +53,11 @@ the offset across corners.
 
 Inside the block the group means stay within 0.1 ns of each other and every
 clock pin within 0.4 ns of its group's mean. Together with the chip's 0.15 ns
-this gives 1.0 to 1.5 ns between adjacent groups at the flops. In |run| the
-group means lie 1.189 to 1.349 ns apart at the slow corner and 1.236 to
-1.277 ns at the fast corner at nominal offsets, so every pair stays inside the
-window over the whole tolerance. The 0.4 ns pin limit is not met yet (see
-"Open items").
+this gives 1.0 to 1.5 ns between adjacent groups at the flops. At nominal
+offsets the group means lie 1.186 to 1.319 ns apart at the slow corner (|run|)
+and 1.236 to 1.277 ns apart at the fast corner (run 10), so every pair stays
+inside the window over the whole tolerance. The 0.4 ns pin limit is not met
+yet (see "Open items").
 
 The shift timing, the stagger check and the shift IR figure hold only for
 offsets of 1.25 +/- 0.15 ns. Outside that range:
@@ -105,7 +106,7 @@ Test control
 - ``scan_en`` must be low whenever ``test_mode`` is low. In a scan session it
   is launched on ``scan_clk[3]`` with an 8 ns budget and switches between
   shift and capture. Its tree reaches every scan flop and clock gate with
-  +0.382 ns of setup slack at the slow corner (|run|).
+  +0.382 ns of setup slack at the slow corner (run 10).
 - While ``test_mode`` is low the ``scan_in`` ports are ignored and the
   ``scan_out`` ports are held low.
 
@@ -124,15 +125,15 @@ ends in group 0, and no link runs from an earlier group into a later one.
    * - Item
      - Value (|run|)
    * - Chains
-     - 16, of 309 or 310 flops
+     - 16, of 310 or 311 flops
    * - Flops per group
-     - G0 1,228, G1 1,250, G2 1,218, G3 1,261 (APB flops counted in G3)
+     - G0 1,228, G1 1,250, G2 1,218, G3 1,277 (APB flops counted in G3)
    * - ``scan_in[15:0]``
      - Timed on ``scan_clk[3]``, 8 ns budget
    * - ``scan_out[15:0]``
      - Timed on ``scan_clk[0]``, 8 ns budget
    * - Shift length
-     - 310 shift cycles load or unload every chain
+     - 311 shift cycles load or unload every chain
 
 The chip connects each ``scan_in[i]`` and ``scan_out[i]`` pair to its test
 controller, one chain a pair. The gates are AND gates with ``test_mode`` and the
@@ -248,8 +249,9 @@ heavier load must be checked against the Liberty views.
 ``core_rst_n`` is bounded by one core period into its synchronizer instead of
 a budget. Hold budgets are 0 ns everywhere. The worst slack of every port
 group at both corners stands in the port budget reports of the hand-off
-(|run|: ``pt_in`` -0.428 ns and ``sym_first`` -0.349 ns of setup at the slow
-corner in functional mode).
+(|run|: ``sym_first`` misses setup by 0.217 ns at the slow corner in
+functional mode, into the clock gate of the symbol input registers, while
+``pt_in`` meets with +0.966 ns).
 
 Power
 -----
@@ -284,22 +286,23 @@ of the supply budget.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mode (|run|)
+   * - Mode
      - Peak power
      - VDD drop
      - VSS drop
-   * - Functional, typical corner
-     - 101.8 mW
-     - 0.615% at the peak, 0.77% at 1.25 x
-     - 0.653% at the peak, 0.82% at 1.25 x
-   * - Shift, slow corner
+   * - Functional, typical corner (|run|)
+     - 107.8 mW
+     - 0.614% at the peak, 0.77% at 1.25 x
+     - 0.676% at the peak, 0.85% at 1.25 x
+   * - Shift, slow corner (run 10)
      - 143.3 mW
      - 1.23% at 1.25 x
      - 1.17% at 1.25 x
 
-At 1.25 times the functional peak each rail carries about 106 mA, or about
-21 mA a tap if the taps share it evenly (estimate). The shift peak gives about
-166 mA a rail at 1.08 V, or 33 mA a tap (estimate).
+The 1.25 x drops are the measured static drops scaled with the current. At
+1.25 times the functional peak each rail carries about 112 mA, or about 22 mA
+a tap if the taps share it evenly (estimate). The shift peak of run 10 gives
+about 166 mA a rail at 1.08 V, or 33 mA a tap (estimate).
 
 Hand-off views
 --------------
@@ -387,12 +390,15 @@ Open items
 
 These misses of |run| concern the chip:
 
-- Functional setup at the slow corner is -1.074 ns inside the block, and the
-  port paths miss too (``pt_in`` -0.428 ns, ``sym_first`` -0.349 ns,
-  ``sym_valid`` -0.158 ns).
-- In shift, ``pt_in`` misses hold into the pass-through's first stage by
-  0.129 ns at the fast corner, and ``pt_out`` by 0.039 ns.
-- 186 clock pins lie more than 0.4 ns from their group's mean at the slow
-  corner (worst +0.632 ns, the pass-through registers).
-- 25 ports have no buffer of their own (``core_clk``, eight ``scan_in`` and
-  every ``scan_out``).
+- Functional setup at the slow corner is -1.897 ns inside the block, from
+  ``u_interp.interpolated`` into ``u_cmac`` (143 endpoints, -47.05 ns in
+  all). Of the port paths ``sym_first`` misses by 0.217 ns.
+- In shift at the fast corner, 21 endpoints miss hold, and 20 of them start
+  at input ports. The worst is ``scan_in[12]`` into the head of its chain
+  (``u_sym_buf.input_data[86]``) at -0.079 ns. The APB inputs miss by up to
+  0.064 ns and ``pt_in`` into the pass-through's first stage by up to
+  0.032 ns. On the outputs, ``out_valid`` misses hold by 0.052 ns and
+  ``out_data[4]`` by 0.034 ns. At the typical corner only ``scan_in[12]``
+  misses, by 0.007 ns.
+- 117 clock pins lie more than 0.4 ns from their group's mean at the slow
+  corner (worst +0.486 ns, the BIST compare registers of anchor channel 0).
