@@ -10,9 +10,9 @@ described here, and can rely on the behaviour at the ports given in Interface
 of vpc_slice.
 
 Measured figures in these notes come from |run| (commit f828dbc) and name it.
-Where a figure was not measured again on |run|, the one from run 10 (commit
-0b29b85) stands and names run 10. The block is not signed off yet, and the
-misses that concern the chip are listed under "Open items" below.
+A figure that was not measured again on |run| is run 10's (commit 0b29b85)
+and says so. The block is not signed off yet, and the misses that concern the
+chip are listed under "Open items" below.
 
 Clocks
 ------
@@ -53,11 +53,11 @@ the offset across corners.
 
 Inside the block the group means stay within 0.1 ns of each other and every
 clock pin within 0.4 ns of its group's mean. Together with the chip's 0.15 ns
-this gives 1.0 to 1.5 ns between adjacent groups at the flops. At nominal
-offsets the group means lie 1.186 to 1.319 ns apart at the slow corner (|run|)
-and 1.236 to 1.277 ns apart at the fast corner (run 10), so every pair stays
-inside the window over the whole tolerance. The 0.4 ns pin limit is not met
-yet (see "Open items").
+this gives 1.0 to 1.5 ns between adjacent groups at the flops. In |run| the
+group means lie 1.186 to 1.319 ns apart at the slow corner and 1.228 to
+1.263 ns at the fast corner at nominal offsets, so every pair stays inside the
+window over the whole tolerance. The 0.4 ns pin limit is not met yet (see
+"Open items").
 
 The shift timing, the stagger check and the shift IR figure hold only for
 offsets of 1.25 +/- 0.15 ns. Outside that range:
@@ -106,7 +106,7 @@ Test control
 - ``scan_en`` must be low whenever ``test_mode`` is low. In a scan session it
   is launched on ``scan_clk[3]`` with an 8 ns budget and switches between
   shift and capture. Its tree reaches every scan flop and clock gate with
-  +0.382 ns of setup slack at the slow corner (run 10).
+  +0.505 ns of setup slack at the slow corner (|run|).
 - While ``test_mode`` is low the ``scan_in`` ports are ignored and the
   ``scan_out`` ports are held low.
 
@@ -286,23 +286,23 @@ of the supply budget.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mode
+   * - Mode (|run|)
      - Peak power
      - VDD drop
      - VSS drop
-   * - Functional, typical corner (|run|)
+   * - Functional, typical corner
      - 107.8 mW
      - 0.614% at the peak, 0.77% at 1.25 x
      - 0.676% at the peak, 0.85% at 1.25 x
-   * - Shift, slow corner (run 10)
-     - 143.3 mW
-     - 1.23% at 1.25 x
-     - 1.17% at 1.25 x
+   * - Shift, slow corner
+     - 147.9 mW
+     - 1.26% at 1.25 x
+     - 1.24% at 1.25 x
 
-The 1.25 x drops are the measured static drops scaled with the current. At
-1.25 times the functional peak each rail carries about 112 mA, or about 22 mA
-a tap if the taps share it evenly (estimate). The shift peak of run 10 gives
-about 166 mA a rail at 1.08 V, or 33 mA a tap (estimate).
+The functional drops at 1.25 x are the measured ones scaled with the current.
+At 1.25 times the functional peak each rail carries about 112 mA, or about
+22 mA a tap if the taps share it evenly (estimate). The shift peak gives about
+171 mA a rail at 1.08 V, or 34 mA a tap (estimate).
 
 Hand-off views
 --------------
