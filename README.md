@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 10](runs/10_final.png)
+![vpc_slice routed, run 13c](runs/13c_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -18,46 +18,45 @@ and `doc/design_review.rst` keeps the review findings.
 
 ## Status
 
-The design is **not signed off**. Run 10 (`runs/10_clean_build.rst`) is the
-first run in which `make signoff` rebuilt everything from an empty build
-folder, through the ECO on the routed database to GDS, and then ran the
-sign-off command in both modes at every corner and the project's checks. Its
-figures below come from commit 0b29b85. Sign-off gives SIGNOFF FAIL only
-because of pending rows that run 10 made stale (now removed); with them gone,
-20 checks pass (LVS, DRC, routing, antennas, equivalence, rtl, gate-level
-bench, IR and power among them) and slack, electrical, clocks and the shift
-mode of crossings stay open. Every miss stands in `signoff/pending`.
+The design is **not signed off**. Run 13c (`runs/13_closure.rst`) is the
+latest full run: `make signoff` from commit f828dbc took it through the ECO on
+the routed database to GDS, the sign-off command in both modes at every
+corner and the project's checks. Its synthesis and floorplan were taken over
+from an earlier run of the same RTL and scripts rather than rebuilt. Sign-off
+leaves slack and electrical open, both in `signoff/pending`. Its only other
+failure was the pending row of clocks, which nothing failed under and which
+is now removed, so every other check of the command passes (crossings, with
+`shift` taken as a mode that only shifts the chains, clocks, LVS, DRC, IR
+and the gate-level bench among them). Of the project's checks only
+`make stagger` fails. `signoff run --release` on the same results gave
+SIGNOFF FAIL (slack, electrical, that pending row, and figures still
+recorded from run 10 at the time).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -1.074 ns, TNS -84.9 ns (399 endpoints) at the slow corner, through a chain of 30 rebuffer cells into the interpolator and on the weight-table clock-gate enables; after the tree it was -0.053 ns (placement parasitics) | sign-off, run 10 |
-| Hold | met at both corners | not met: func -0.014 ns at fast (one macro address pin); shift -0.129 ns at fast (`pt_in` into the pass-through's first stage), `pt_out` output hold -0.039 ns in shift | sign-off, run 10 |
+| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -1.897 ns, TNS -47.05 ns (143 endpoints) at the slow corner, in the first stage of the complex product (7.3 ns of logic from `u_interp` into `u_cmac`) and from the weight registers into the interpolator; typical +1.575 ns, fast +2.457 ns | sign-off, run 13c |
+| Hold | met at both corners | func met (+0.013 ns at fast); shift not met: -0.079 ns at fast (21 chain-head scan inputs, `scan_in[12]` worst), `out_valid` output hold -0.052 ns | sign-off, run 13c |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 34,905 logic cells at synthesis, 43,207 with buffers; 54,282 placed and routed without fill | sign-off, run 10 |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um, 52.0% at the start of placement | fixed at RTL freeze, `make floorplan-final`, run 10 |
-| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 10 |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1261 flops (1.8% from their mean), chains 309 to 310, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 10 |
-| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 10 |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met: group means 1.189 to 1.349 ns apart at slow and 1.236 to 1.277 ns at fast, within the window, but 186 clock pins at slow lie more than 0.4 ns from their group's mean, worst +0.632 ns (the pass-through registers at the west and east edges, and anchor channel 0); fast passes; APB 0.13 to 0.15 ns after group 3 | `make stagger`, run 10 |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners, worst setup +0.382 ns (group 0 flops at slow) | `make scan-enable`, run 10 |
-| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 10 |
-| Routing | no overflow, no DRC | global route 0 GCells over, detailed route clean, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 10 |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.615% VDD, 0.653% VSS at 101.8 mW over the workload's peak window (limit 1.6%); shift 1.23% VDD, 1.17% VSS at 1.25 x 143.4 mW from the ten taps | sign-off, `make shift-ir`, run 10 |
-| Power without the peak window | compared with the window's | 101.8 mW over the peak window, 73.5 mW over the whole workload (72%) | `make power-average`, run 10 |
-| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | slew met; `core_clk` port registers up to 0.653 ns from their mean (limit 0.5), `scan_clk3` ones 0.632 ns (limit 0.6), the pass-through's first stage | sign-off, run 10 |
-| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 44 pins over slew (bank 0 `A_DIN`), 22 over capacitance, 25 ports without a buffer | sign-off, run 10 |
-| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL and on the final netlist, 100% lines and branches, mutants pass | sign-off, run 10 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack, electrical and clocks open, crossings in shift a pending row of the command | sign-off, run 10 |
+| Cells | about 31,000 | 43,550 at synthesis with buffers; standard-cell area 871,140 um2 after routing | sign-off, run 13c |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.0% at the start of placement | `make floorplan-final`, run 13c |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 13c |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1277 flops (2.7% from their mean), chains 310 to 311, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 13c |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 13c |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met: group means 1.186 to 1.319 ns apart at slow and 1.228 to 1.263 ns at fast, within the window; fast passes, but 117 clock pins at slow lie more than 0.4 ns from their group's mean, worst +0.486 ns (the BIST compare registers of anchor channel 0), against 186 and +0.632 ns in run 10; APB 0.07 to 0.13 ns after group 3 | `make stagger`, run 13c |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners, worst setup +0.505 ns (group 0 flops at slow) | `make scan-enable`, run 13c |
+| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 13c |
+| Routing | no overflow, no DRC | global route 0 GCells over, detailed route and ECO route clean, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 13c |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.614% VDD, 0.676% VSS at 107.8 mW over the workload's peak window (limit 1.6%); shift 1.26% VDD, 1.24% VSS at 1.25 x 147.9 mW from the ten taps | sign-off, `make shift-ir`, run 13c |
+| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock slew 142 ps, port registers within 0.318 ns of their mean on `core_clk` (limit 0.5) and 0.414 ns on the scan clocks (limit 0.6) | sign-off, run 13c |
+| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 8 pins over slew (bank 3 `A_DIN[43]`, 0.780 ns against 0.595), 17 over capacitance (the pass-through's middle leg, 358.5 fF against 300); every port has its buffer | sign-off, run 13c |
+| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 13c |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL and on the final netlist, 100% lines and branches, mutants pass; four survivors proved equivalent by `make formal` | sign-off, run 13c; `runs/test_work.rst` |
+| Power without the peak window | compared with the window's | 107.8 mW over the peak window, 78.9 mW over the whole workload (73%) | `make power-average`, run 13c |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack and electrical open | sign-off, run 13c |
 
-The flow now also buffers the bare ports in its functional ECO. A trial of
-that on run 10's routed database, together with removing the rebuffer
-chains, gave ports with buffers and functional hold met, but setup worse on
-the weight table's clock-gate enables, so the chain removal was taken out
-again (run 11 in `runs/10_clean_build.rst`). No full run has the port
-buffers yet.
-
-The RTL is frozen at commit bb7d0ea and changed once since, at commit
-c43473b, for reasons from run 09's sign-off (see "RTL freeze" in the plan). The
+The RTL is frozen at commit bb7d0ea and changed twice since, at commits
+c43473b and e364de8, for reasons from the sign-off of runs 09 and 10 (see
+"RTL freeze" in the plan). The
 project's own checks cover what `signoff` does not measure. `make signoff`
 runs them after the command:
 
