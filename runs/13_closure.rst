@@ -193,6 +193,9 @@ then routed clean in five passes (16,630 to 0) and three antenna rounds
    * - Func setup at slow (sign-off)
      - -1.074 ns, 399 endpoints, TNS -84.9 ns
      - -1.897 ns, 143 endpoints, TNS -47.05 ns
+   * - Weight-table gate enables, setup at slow
+     - -0.81 ns from ``u_regs.run``
+     - +1.998 ns from ``u_regs.row_write``
    * - Func hold at fast
      - -0.014 ns
      - +0.013 ns
@@ -235,7 +238,8 @@ What limits it
   tree with margins on the repairs) have not closed it. The next step is in
   the RTL: a further pipeline stage in the complex product and a local copy
   of the weights in the interpolator, each with its reason recorded at the
-  RTL freeze.
+  RTL freeze. ``sym_first`` also misses its 2.9 ns budget into the symbol
+  input gate's enables by 0.217 ns.
 - Shift hold: the chain-head scan inputs and ``out_valid`` miss by less than
   0.08 ns at fast; the ECO repairs hold in func and capture only.
 - Electrical: the pass-through's middle leg (stage 1 to stage 2, about
