@@ -317,6 +317,17 @@ builder placed in the band over the west anchor column, whose net runs east
 to channel 0's mouth and back west along the channel. Moving such buffers
 to the mouth, or balancing those branches up, is the next step.
 
+Hand-off views
+--------------
+
+``make -j3 handoff HANDOFF_BUILD=<run 13c's folder> HANDOFF_COMMIT=f828dbc``
+built every view from run 13c's database and sign-off's parasitics in about
+20 minutes on CPUs 8 to 14, and its own checks passed::
+
+   17 views present, 632 signal ports alike in the netlist, LEF, 6 Liberty views and 3 SPEFs, 16 chains of 4973 flops
+   vpc_slice_func.sdc: read alone, clocks apb_clk, core_clk, 1182 delays on a reference pin
+   vpc_slice_shift.sdc: read alone, clocks apb_clk, core_clk, scan_clk0, scan_clk1, scan_clk2, scan_clk3, 1244 delays on a reference pin
+
 Not run or not checked
 ----------------------
 
