@@ -198,7 +198,7 @@ plan or in Interface of vpc_slice, and no requirement was eased.
        UNDERRUN is set, were not stated.
      - low
      - Fixed in the specification ("Output"). The decision is taken when the
-       last element of tone 127 issues, 14 cycles before its ``out_valid``.
+       last element of tone 127 issues, 15 cycles before its ``out_valid``.
      - ``test=framing`` at 16 cycles and after the pulse
    * - L4
      - "``sym_ready`` is low while the pair next in turn is not empty"

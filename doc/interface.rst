@@ -174,7 +174,7 @@ symbol is full by the time tone 127 has been read, its tone 0 follows tone 127
 after exactly 16 cycles, so a sustained stream takes 2,048 cycles a symbol.
 Otherwise the sequencer waits, ``ERROR.UNDERRUN`` is set, and the gap shows as
 missing ``out_valid`` pulses. The sequencer decides when it issues the last
-element of tone 127, 14 cycles before that tone's ``out_valid``. A next symbol
+element of tone 127, 15 cycles before that tone's ``out_valid``. A next symbol
 whose last transfer comes 16 or more cycles before that ``out_valid`` therefore
 follows without a gap, and one whose last transfer comes after it follows with a
 gap. UNDERRUN is set only at the end of a symbol with RUN still set, never while

@@ -142,20 +142,22 @@ which its result is registered.
      - Select in the bank channel, register beside the interpolator
    * - M1, M2 (5, 6)
      - 16x16 products as two 16x8 partial products and their sum. Weights are
-       fetched by phase one stage ahead, once per tone
+       read from the table by phase in stage 2, once per tone, and copied
+       into the interpolator in stage 3
      - Interpolator
    * - S1, S2, S3 (7 to 9)
      - Pair sums with the rounding constant, the 34-bit total, saturation
      - Interpolator
-   * - C1, C2 (10, 11)
-     - 16x12 complex product in two stages. The symbol column is selected and
-       registered one cycle ahead of C1
+   * - C1, C2, C3 (10 to 12)
+     - 16x12 complex product in three stages: two 16x6 partial products of
+       each real product, their sum, then the real and imaginary sums. The
+       symbol column is selected and registered one cycle ahead of C1
      - Multiply-accumulate
-   * - Q1, Q2 (12, 13)
+   * - Q1, Q2 (13, 14)
      - Accumulation over the four columns of a row, the low 15 bits in Q1 and
        the high 16 bits with the carry in Q2
      - Multiply-accumulate
-   * - O (14)
+   * - O (15)
      - Rounding, saturation, the row registers, ``out_tone`` and ``out_valid``
      - Output, south edge
 
@@ -166,7 +168,7 @@ decoded from the tone one cycle ahead of the weight fetch. Rounding in stage O i
 sum by bit 13, so the low 13 bits never leave the multiply-accumulate unit.
 
 Element 15 of a tone is issued 15 cycles after element 0, so ``out_valid``
-follows the issue of the tone's element 0 by 29 cycles. With a full pair, the
+follows the issue of the tone's element 0 by 30 cycles. With a full pair, the
 sequencer issues element 0 one cycle after ``CTRL.RUN`` is set.
 
 The symbol vector is read from its pair once per tone, at element 4, captured
@@ -635,6 +637,18 @@ Changes since the freeze:
        request decode to the enables of the row gates' copies, whose clock
        pins sit early in the tree and whose five-flop copies doubled each
        enable's load.
+   * - (this change)
+     - The complex product takes three stages (C1 to C3) in place of two,
+       with the 16x12 products split into 16x6 partial products, so a
+       symbol's rows leave one cycle later. The weights are read from the
+       table one stage earlier and copied into the interpolator, and
+       weight-table row 3 moves to the table's own group to keep the groups
+       within 5%.
+     - Run 13c sign-off: func setup -1.897 ns (37 endpoints) from
+       ``u_interp.interpolated`` through a whole 16x12 product (7.3 ns of
+       logic) into ``u_cmac``, and -1.425 ns (flow's final report) from
+       ``u_regs.weight`` over the wires from the table into the
+       interpolator's partial products.
 
 The outline and the supply taps are fixed with the RTL:
 

@@ -91,6 +91,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 
+# Run 13c's worst path read -0.975 ns on placement parasitics after the tree,
+# -1.680 ns in the flow's final report and -1.897 ns in sign-off, so setup is
+# repaired after the tree with a margin.
+export SETUP_SLACK_MARGIN = 0.3
+
 # The repairs estimate wires from placement, and sign-off's extraction of
 # run 10 found 44 slew and 22 capacitance misses on nets that they had
 # passed, at the SRAM pins and on long nets, so design rules are repaired

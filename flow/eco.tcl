@@ -14,12 +14,19 @@ set block [ord::get_db_block]
 # CONSTRAINTS
 # The capture round repairs hold between the groups with the scan clocks
 # aligned. Its clocks take the core clock's period, so the repair keeps the
-# functional setup of the paths that it pads. The functional round repairs
-# setup and hold on the flow's constraints.
+# functional setup of the paths that it pads. The shift round repairs hold on
+# the shift constraints, where run 13c left the chain heads behind scan_in
+# and the APB inputs 0.079 ns short at the fast corner. The functional round
+# repairs setup and hold on the flow's constraints.
 set ::clock_tree_built 1
 if {$mode eq "capture"} {
   set ::capture_period 7.2727
   read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
+} elseif {$mode eq "shift"} {
+  read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+  # Padding sym_valid here would spend its functional budget at the input
+  # clock gate, as in the tree stage's shift round.
+  set_false_path -hold -from [get_ports {sym_valid sym_first}]
 } else {
   read_sdc $::env(FLOW_SDC)
 }
@@ -180,10 +187,10 @@ if {$mode eq "func"} {
 global_connect
 
 # ROUTE
-# The capture round only prepares, and the functional round routes what both
-# left unwired. Fill goes in last, so that antenna diodes can still be placed.
+# The capture and shift rounds only prepare, and the functional round routes
+# what all three left unwired. Fill goes in last, so that antenna diodes can still be placed.
 if {$mode eq "func"} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
   set rounds [expr {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) ? 0 : $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]

@@ -127,17 +127,20 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # FINAL DATABASE AND GDS
 final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)/6_final.png
 
-# The last fixes are an ECO on the routed database, in two rounds: hold in
-# capture, then setup and hold in func, with one detailed route for both.
+# The last fixes are an ECO on the routed database, in three rounds: hold in
+# capture, hold in shift, then setup and hold in func, with one detailed route
+# for all three.
 # Its result takes the place of the fill stage's database.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fill.tcl \
-    $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc
-	rm -f $(FLOW_RESULTS)/5_4_eco_capture.odb $(FLOW_RESULTS)/6_1_fill.odb $@
+    $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
+	rm -f $(FLOW_RESULTS)/5_4_eco_capture.odb $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/6_1_fill.odb $@
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_capture ECO_MODE=capture ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_capture
 	test -f $(FLOW_RESULTS)/5_4_eco_capture.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func ECO_MODE=func ECO_INPUT=5_4_eco_capture ECO_OUTPUT=6_1_fill
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_capture ECO_OUTPUT=5_5_eco_shift
+	test -f $(FLOW_RESULTS)/5_5_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_func ECO_MODE=func ECO_INPUT=5_5_eco_shift ECO_OUTPUT=6_1_fill
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $@

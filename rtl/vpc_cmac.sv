@@ -36,7 +36,8 @@ module vpc_cmac (
     endcase
   end
 
-  // C1 PRODUCTS
+  // C1 PARTIAL PRODUCTS
+  // Each 16x12 product is split at bit 6 of the symbol, with the low six bits taken unsigned.
   logic signed [15:0] coefficient_real;
   logic signed [15:0] coefficient_imag;
   logic signed [11:0] symbol_real;
@@ -47,19 +48,34 @@ module vpc_cmac (
   assign symbol_real = line[11:0];
   assign symbol_imag = line[23:12];
 
+  logic signed [21:0] partial_high [4];       // real_real, imag_imag, real_imag, imag_real
+  logic signed [21:0] partial_low  [4];
+
+  always_ff @(posedge gated_clk) begin
+    partial_high[0] <= coefficient_real * $signed(symbol_real[11:6]);
+    partial_low[0] <= coefficient_real * $signed({1'b0, symbol_real[5:0]});
+    partial_high[1] <= coefficient_imag * $signed(symbol_imag[11:6]);
+    partial_low[1] <= coefficient_imag * $signed({1'b0, symbol_imag[5:0]});
+    partial_high[2] <= coefficient_real * $signed(symbol_imag[11:6]);
+    partial_low[2] <= coefficient_real * $signed({1'b0, symbol_imag[5:0]});
+    partial_high[3] <= coefficient_imag * $signed(symbol_real[11:6]);
+    partial_low[3] <= coefficient_imag * $signed({1'b0, symbol_real[5:0]});
+  end
+
+  // C2 PRODUCTS
   logic signed [27:0] real_real;
   logic signed [27:0] imag_imag;
   logic signed [27:0] real_imag;
   logic signed [27:0] imag_real;
 
   always_ff @(posedge gated_clk) begin
-    real_real <= coefficient_real * symbol_real;
-    imag_imag <= coefficient_imag * symbol_imag;
-    real_imag <= coefficient_real * symbol_imag;
-    imag_real <= coefficient_imag * symbol_real;
+    real_real <= $signed({partial_high[0], 6'd0}) + 28'(partial_low[0]);
+    imag_imag <= $signed({partial_high[1], 6'd0}) + 28'(partial_low[1]);
+    real_imag <= $signed({partial_high[2], 6'd0}) + 28'(partial_low[2]);
+    imag_real <= $signed({partial_high[3], 6'd0}) + 28'(partial_low[3]);
   end
 
-  // C2 COMBINE
+  // C3 COMBINE
   logic signed [28:0] product [2];            // real, imaginary
 
   always_ff @(posedge gated_clk) begin

@@ -3,6 +3,7 @@ module vpc_interp (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         busy,
+  input  logic         weight_copy,
   input  logic [63:0]  weight,                // bank b in [16b+15:16b]
   input  logic [127:0] coefficient,           // bank b in [32b+31:32b], I low
   output logic [31:0]  interpolated           // I in [15:0], Q in [31:16]
@@ -19,6 +20,22 @@ module vpc_interp (
     .gated_clk   (gated_clk)
   );
 
+  // LOCAL WEIGHTS
+  // The weights of a tone are copied from the table one cycle before its first products.
+  logic        weight_clk;
+  logic [63:0] tap_weights;
+
+  vpc_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_copy),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    tap_weights <= weight;
+  end
+
   // I and Q take separate paths from the partial products to saturation.
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [127:0] products;                   // bank b in [32b+31:32b]
@@ -30,7 +47,7 @@ module vpc_interp (
       logic signed [23:0] partial_low;
       logic signed [31:0] product;
 
-      assign tap_weight = weight[16*bank +: 16];
+      assign tap_weight = tap_weights[16*bank +: 16];
       assign value = coefficient[32*bank+16*part +: 16];
 
       // M1 PARTIAL PRODUCTS

@@ -3,7 +3,6 @@ module vpc_regs (
   input  logic        clk,
   input  logic        clk_table,
   input  logic        clk_table_low,          // rows 0 and 1
-  input  logic        clk_table_three,        // row 3
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -42,7 +41,7 @@ module vpc_regs (
   input  logic        weight_load,
   input  logic [3:0]  weight_row,
   input  logic [1:0]  weight_rotate,
-  input  logic [3:0]  bank_enable,
+  input  logic [3:0]  weight_enable,
   output logic [63:0] weight                  // bank b in [16b+15:16b]
 );
 
@@ -164,8 +163,8 @@ module vpc_regs (
     end
   end
 
-  // Rows 0 and 1 shift with the interpolator's group, row 2 with the register file and row 3
-  // with the multiply-accumulate, which keeps the four scan groups within 5% of each other.
+  // Rows 0 and 1 shift with the interpolator's group and row 2 with the register file, which
+  // keeps the four scan groups within 5% of each other.
   for (genvar row = 0; row < 16; row++) begin : g_table
     logic row_source_clk;
 
@@ -173,8 +172,6 @@ module vpc_regs (
       assign row_source_clk = clk_table_low;
     end else if (row == 2) begin : g_register
       assign row_source_clk = clk;
-    end else if (row == 3) begin : g_three
-      assign row_source_clk = clk_table_three;
     end else begin : g_table_clock
       assign row_source_clk = clk_table;
     end
@@ -221,7 +218,7 @@ module vpc_regs (
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] tap;
       tap = 2'(bank) - weight_rotate;
-      if (bank_enable[bank]) begin
+      if (weight_enable[bank]) begin
         case (tap)
           2'd0:    weight[16*bank +: 16] <= row_weights[15:0];
           2'd1:    weight[16*bank +: 16] <= row_weights[31:16];

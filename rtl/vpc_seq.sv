@@ -19,10 +19,12 @@ module vpc_seq (
   output logic        transport_copy,
   output logic        transport_half,
   output logic [3:0]  bank_enable,
+  output logic [3:0]  weight_enable,
   output logic        weight_load,
   output logic [3:0]  weight_row,
   output logic [1:0]  weight_rotate,
 
+  output logic        weight_copy,
   output logic        interp_busy,
   output logic        cmac_busy,
   output logic [1:0]  column,
@@ -39,8 +41,9 @@ module vpc_seq (
 );
 
   // Stage n holds the element issued n cycles earlier: A (1), macro read (2), capture (3),
-  // transport (4), M1 to S3 (5 to 9) with the symbol column (9), C1 and C2 (10, 11), Q1 and Q2 (12, 13).
-  localparam int DEPTH = 13;
+  // transport (4), M1 to S3 (5 to 9) with the symbol column (9), C1 to C3 (10 to 12), Q1 and Q2
+  // (13, 14).
+  localparam int DEPTH = 14;
 
   // The symbol is read at element 4, so its transport register changes just as element 0 of
   // the tone reaches the column select ahead of C1 and then holds for the tone's sixteen cycles.
@@ -170,11 +173,14 @@ module vpc_seq (
 
   // WEIGHT FETCH AND TAPS
   // Row and rotation are decoded from the tone a stage before the fetch, which keeps the
-  // spacing decode out of the weight table read.
+  // spacing decode out of the weight table read. The table is read in stage 2 and copied
+  // into the interpolator in stage 3, so the long wires from the table to the centre have
+  // a cycle of their own.
   logic [5:0] fetch_tone;
   logic [1:0] rotate;
+  logic [1:0] transport_rotate;
 
-  assign fetch_tone = tone_pipe[2][5:0];
+  assign fetch_tone = tone_pipe[1][5:0];
 
   always_ff @(posedge clk) begin
     case (spacing)
@@ -193,30 +199,39 @@ module vpc_seq (
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    transport_rotate <= rotate;
+  end
+
   // Linear mode uses taps 1 and 2, so the banks holding taps 0 and 3 keep their operands.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] tap;
-      tap = 2'(bank) - rotate;
-      bank_enable[bank] = cubic || tap == 2'd1 || tap == 2'd2;
+      logic [1:0] weight_tap;
+      logic [1:0] transport_tap;
+      weight_tap = 2'(bank) - rotate;
+      transport_tap = 2'(bank) - transport_rotate;
+      weight_enable[bank] = cubic || weight_tap == 2'd1 || weight_tap == 2'd2;
+      bank_enable[bank] = cubic || transport_tap == 2'd1 || transport_tap == 2'd2;
     end
   end
 
   assign weight_rotate = rotate;
+  assign weight_load = valid_pipe[2] && element_pipe[2] == 4'd0;
+  assign weight_copy = valid_pipe[3] && element_pipe[3] == 4'd0;
   assign transport_valid = valid_pipe[3];
   assign transport_copy = copy_pipe[3];
   assign transport_half = element_pipe[3][0];
-  assign weight_load = valid_pipe[3] && element_pipe[3] == 4'd0;
 
   // DATAPATH CONTROL
   assign interp_busy = valid_pipe[4] || valid_pipe[5] || valid_pipe[6] || valid_pipe[7] || valid_pipe[8];
-  assign cmac_busy = valid_pipe[8] || valid_pipe[9] || valid_pipe[10] || valid_pipe[11] || valid_pipe[12];
+  assign cmac_busy = valid_pipe[8] || valid_pipe[9] || valid_pipe[10] || valid_pipe[11] || valid_pipe[12]
+                     || valid_pipe[13];
   assign column = element_pipe[8][1:0];
-  assign first_low = element_pipe[11][1:0] == 2'd0;
-  assign first_high = element_pipe[12][1:0] == 2'd0;
-  assign row_valid = valid_pipe[13] && element_pipe[13][1:0] == 2'd3;
-  assign row = element_pipe[13][3:2];
-  assign row_tone = tone_pipe[13];
+  assign first_low = element_pipe[12][1:0] == 2'd0;
+  assign first_high = element_pipe[13][1:0] == 2'd0;
+  assign row_valid = valid_pipe[14] && element_pipe[14][1:0] == 2'd3;
+  assign row = element_pipe[14][3:2];
+  assign row_tone = tone_pipe[14];
 
   // IDLE
   logic pipeline_busy;

@@ -191,13 +191,13 @@ module vpc_slice (
   logic [3:0]  weight_row;
   logic [1:0]  weight_rotate;
   logic [3:0]  bank_enable;
+  logic [3:0]  weight_enable;
   logic [63:0] weight;
 
   vpc_regs u_regs (
     .clk             (clk_g3),
     .clk_table       (clk_g2),
     .clk_table_low   (clk_g0),
-    .clk_table_three (clk_g1),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .request_valid   (request_valid),
@@ -230,7 +230,7 @@ module vpc_slice (
     .weight_load     (weight_load),
     .weight_row      (weight_row),
     .weight_rotate   (weight_rotate),
-    .bank_enable     (bank_enable),
+    .weight_enable   (weight_enable),
     .weight          (weight)
   );
 
@@ -244,6 +244,7 @@ module vpc_slice (
   logic        transport_valid;
   logic        transport_copy;
   logic        transport_half;
+  logic        weight_copy;
   logic        interp_busy;
   logic        cmac_busy;
   logic [1:0]  column;
@@ -270,9 +271,11 @@ module vpc_slice (
     .transport_copy  (transport_copy),
     .transport_half  (transport_half),
     .bank_enable     (bank_enable),
+    .weight_enable   (weight_enable),
     .weight_load     (weight_load),
     .weight_row      (weight_row),
     .weight_rotate   (weight_rotate),
+    .weight_copy     (weight_copy),
     .interp_busy     (interp_busy),
     .cmac_busy       (cmac_busy),
     .column          (column),
@@ -386,6 +389,7 @@ module vpc_slice (
     .clk          (clk_g0),
     .scan_en      (scan_en),
     .busy         (interp_busy),
+    .weight_copy  (weight_copy),
     .weight       (weight),
     .coefficient  (coefficient),
     .interpolated (interpolated)
