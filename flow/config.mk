@@ -91,10 +91,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 
-# Run 13c's worst path read -0.975 ns on placement parasitics after the tree,
-# -1.680 ns in the flow's final report and -1.897 ns in sign-off, so setup is
-# repaired after the tree with a margin.
-export SETUP_SLACK_MARGIN = 0.3
+# On run 13c's routed database the worst path read -0.978 ns on placement
+# parasitics and -1.437 ns on the global routes (TNS -14.3 against -80.4),
+# and sign-off read -1.897 ns, so setup is repaired after the tree with a
+# margin.
+export SETUP_SLACK_MARGIN = 0.4
 
 # The repairs estimate wires from placement, and sign-off's extraction of
 # run 10 found 44 slew and 22 capacitance misses on nets that they had

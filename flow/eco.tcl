@@ -68,6 +68,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The resizer estimates the nets that it changes only from its own
+# parasitics, and with the extracted ones alone it gave every new net no wire
+# at all (EST-0027): run 13c's functional round reported -0.952 ns and
+# sign-off -1.897 ns. The global routes serve instead. On run 13c's routed
+# database they read -1.437 ns against -1.369 ns extracted, where placement
+# parasitics read -0.978 ns.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic. The
 # flow's port buffering passes over ports that meet only gates under case

@@ -18,10 +18,13 @@ source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 # REPAIR
 # The port budgets follow the mean arrival, which the balance moved. Each
 # enable drives every copy of its clock gate, so slew and fanout are
-# repaired ahead of timing.
+# repaired ahead of timing. Sign-off's extraction of run 13c gave the
+# unbuffered 1,160 um between the pass-through stages 358 fF against the
+# flops' 300 fF, where placement parasitics read about 200 fF, so long wires
+# are split as well.
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_design_helper
+repair_design -max_wire_length 600 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
