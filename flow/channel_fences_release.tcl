@@ -61,3 +61,28 @@ foreach {stage pattern x} [list 1 {^u_pass\.stage1\\?\[} [expr {[$west_column xM
   }
   puts [format "Pass-through stage %d: %d cells moved to x %.1f um" $stage $count [expr {double($x) / $dbu}]]
 }
+
+# MIDDLE LEG
+# The 1,160 um between the stages loaded each stage 1 flop with 358 fF in
+# run 13c's sign-off (limit 300 fF), where placement parasitics read about
+# 200 fF and the repair left it alone. A general wire-length limit in the
+# tree's repair (run 14) split it, but buffered 200 more nets in the band
+# and left global routing with overflow there, so only these nets get a
+# buffer, half way.
+set middle_x [expr {([$west_column xMax] + [$east_column xMin]) / 2.0 / $dbu}]
+set middle_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pass\.stage1\\?\[} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Q]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $middle_x [expr {double($y) / $dbu}]] \
+    -buffer_name pass_middle
+  incr middle_buffers
+}
+puts "Pass-through middle leg: $middle_buffers buffers at x [format %.1f $middle_x] um"

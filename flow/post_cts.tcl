@@ -18,13 +18,10 @@ source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 # REPAIR
 # The port budgets follow the mean arrival, which the balance moved. Each
 # enable drives every copy of its clock gate, so slew and fanout are
-# repaired ahead of timing. Sign-off's extraction of run 13c gave the
-# unbuffered 1,160 um between the pass-through stages 358 fF against the
-# flops' 300 fF, where placement parasitics read about 200 fF, so long wires
-# are split as well.
+# repaired ahead of timing.
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_design -max_wire_length 600 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design_helper
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
@@ -52,15 +49,16 @@ foreach inst [$block getInsts] {
 }
 # Where the chains carry the critical paths themselves, sizing alone cannot
 # make up for them (run 12, with the datapath displaced: -1.558 ns before,
-# -3.465 ns after), so setup is then repaired again with buffers.
-set before [sta::worst_slack_cmd max]
+# -3.465 ns after), so setup is then repaired again with buffers. Run 14
+# kept -0.636 ns after sizing, better than before the removal but short of
+# zero, so any miss left now gets that second repair.
 puts "Chained rebuffer cells removed: [llength $chained]"
 # remove_buffers with no names removes every buffer, the clock tree's too.
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffering
-  if {[sta::worst_slack_cmd max] < $before} {
+  if {[sta::worst_slack_cmd max] < 0.0} {
     repair_timing_helper -setup
   }
 }
