@@ -637,7 +637,7 @@ Changes since the freeze:
        request decode to the enables of the row gates' copies, whose clock
        pins sit early in the tree and whose five-flop copies doubled each
        enable's load.
-   * - (this change)
+   * - 188308b
      - The complex product takes three stages (C1 to C3) in place of two,
        with the 16x12 products split into 16x6 partial products, so a
        symbol's rows leave one cycle later. The weights are read from the

@@ -49,16 +49,18 @@ foreach inst [$block getInsts] {
 }
 # Where the chains carry the critical paths themselves, sizing alone cannot
 # make up for them (run 12, with the datapath displaced: -1.558 ns before,
-# -3.465 ns after), so setup is then repaired again with buffers. Run 14
-# kept -0.636 ns after sizing, better than before the removal but short of
-# zero, so any miss left now gets that second repair.
+# -3.465 ns after), so setup is then repaired again with buffers where the
+# removal lost slack. Run 15 repaired again with buffers whenever a miss was
+# left, and that repair strung 32 sg13g2_buf_1 (3.6 ns) into the worst path
+# from the transport registers into the interpolator, so it is not repeated.
+set before [sta::worst_slack_cmd max]
 puts "Chained rebuffer cells removed: [llength $chained]"
 # remove_buffers with no names removes every buffer, the clock tree's too.
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffering
-  if {[sta::worst_slack_cmd max] < 0.0} {
+  if {[sta::worst_slack_cmd max] < $before} {
     repair_timing_helper -setup
   }
 }
