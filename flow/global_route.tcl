@@ -23,10 +23,13 @@ estimate_parasitics -global_routing
 # 2,492 violations after four passes. The repair reroutes incrementally, which
 # can fail where overflow is left, and the detailed-route stage then repairs
 # what remains.
+# With overflow left, the repair's incremental reroute after its first 337
+# diodes had not ended after 30 minutes (run 15b, 55 overflows), so the
+# diodes are then left to the detailed-route stage.
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   utl::warn FLW 930 "Global route ends with overflow, see $congestion_report."
-}
-if {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
+  utl::warn FLW 932 "Antenna repair left to the detailed-route stage."
+} elseif {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
   utl::warn FLW 931 "Antenna repair after global route stopped: $message"
 }
 check_placement -verbose
