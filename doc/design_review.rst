@@ -155,7 +155,7 @@ plan or in Interface of vpc_slice, and no requirement was eased.
      - ``make capture-hold`` times hold with the four scan clocks aligned,
        0.15 ns of source latency as the chip's share and the D-pin and GATE
        checks on, one corner a session. The flow's ECO repairs hold on the
-       same constraints before its functional round, with the scan clocks at
+       same constraints in its first round, with the scan clocks at
        the core clock's period so that the buffers keep functional setup. On
        run 10 that round added 15 buffers, and the final database passes at
        both corners.

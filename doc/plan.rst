@@ -381,16 +381,26 @@ macro faces a channel of logic and no vertical route crosses a macro.
   above the entry, so each channel's mouth is crossed once. Clock nets get
   the same treatment after the tree is built, ahead of its balancing.
 - Placement is timing-driven, and the flow has no repair at global route.
-  The last setup and hold fixes are an ECO on the routed database, with
-  extracted parasitics. It also buffers every port that switches and still
+  The last setup and hold fixes are an ECO on the routed database, in three
+  rounds (hold in capture, hold in shift, then setup and hold in func). Its
+  resizer estimates the nets from the global routes, because with the
+  extracted parasitics alone it gave every net that it changed no wire
+  (EST-0027). It also buffers every port that switches and still
   meets logic directly, and then routes every net again, globally afresh and
   then in detail, because an incremental route of the touched nets alone
   stopped on existing wires at the macro pin edges (DRT-1010), and an
   incremental global route of every net left congested guides that the
   detailed route refused after the antenna diodes (DRT-0352, run 13c).
-- After the tree, the setup repair's chained rebuffer cells are removed and
-  setup is repaired again by sizing (run 10's chains read -0.607 ns, -0.056
-  without them).
+- After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
+  routed database read its worst path 0.46 ns worse on global routes than on
+  placement parasitics. The repair's chained rebuffer cells are then removed
+  and setup is repaired again by sizing (run 10's chains read -0.607 ns,
+  -0.056 without them). A second repair with buffers strung a new chain of 32
+  cells into the worst path (run 15), so it runs only where the removal lost
+  slack.
+- The 136 nets between the pass-through stages get a buffer half way, since
+  sign-off's extraction of their 1,160 um read 358 fF against the flops'
+  300 fF (run 13c).
 
 .. list-table::
    :header-rows: 1

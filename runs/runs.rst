@@ -167,6 +167,26 @@ area without macros. A dash means the stage was not reached.
      - 0 from the router and from the kit's deck
      - 871,140
 
+   * - 14
+     - dfff3f2, complex product in three stages
+     - global route, stopped (94 overflows)
+     - -0.636 (after the tree, placement parasitics)
+     - -2.79
+     - -
+     - 94 (total overflow)
+     - -
+     - -
+
+   * - 15
+     - 6f3d81f
+     - detailed route, stopped (rebuffer chain)
+     - -0.801 (after the tree, placement parasitics)
+     - -3.11
+     - -
+     - 58 (total overflow)
+     - -
+     - -
+
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
 ``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,
@@ -174,6 +194,6 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst``,
 ``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
 from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
-13c). ``test_work.rst`` records the macro
+13c), ``14_pipeline.rst`` (runs 14 to 15b). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.

@@ -54,9 +54,9 @@ recorded from run 10 at the time).
 | Power without the peak window | compared with the window's | 107.8 mW over the peak window, 78.9 mW over the whole workload (73%) | `make power-average`, run 13c |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack and electrical open | sign-off, run 13c |
 
-The RTL is frozen at commit bb7d0ea and changed twice since, at commits
-c43473b and e364de8, for reasons from the sign-off of runs 09 and 10 (see
-"RTL freeze" in the plan). The
+The RTL is frozen at commit bb7d0ea and changed three times since, at
+commits c43473b, e364de8 and 188308b, for reasons from the sign-off of runs
+09, 10 and 13c (see "RTL freeze" in the plan). The
 project's own checks cover what `signoff` does not measure. `make signoff`
 runs them after the command:
 
@@ -95,7 +95,7 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make cts` | scan stitching, clock-gate split, clock trees and repair, with timing in both modes |
 | `make fourstate` | four-state reset check in Icarus |
 | `make route` | global and detailed routing, antenna repair and fill |
-| `make final` | the ECO on the routed database (capture hold, then functional setup and hold), final database and GDS |
+| `make final` | the ECO on the routed database (capture hold, shift hold, then functional setup and hold), final database and GDS |
 | `make signoff` | the final database, the sign-off command and every check above |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, SPEF, stand-alone mode SDCs, chain and group files and the reports in `build/handoff`, checked against each other (`HANDOFF_BUILD=folder` takes another run folder, `-j3` runs three sessions at once) |
 
