@@ -113,7 +113,46 @@ before the tree stage finished and is not in any run.
 Run 15b
 -------
 
-Run 15b is ``make signoff`` at commit fef6620 in run 15's build folder. Its
-synthesis, floorplan and placement are run 15's, built there from empty at
-commit 6f3d81f, whose RTL and scripts up to placement are the same, and
-everything from the tree on was built again.
+Run 15b is ``make signoff`` in run 15's build folder, with run 15's
+synthesis, floorplan and placement (built there from empty at commit
+6f3d81f, whose RTL and scripts up to placement did not change after it). The
+tree stage was built again at commit fef6620. Its global route ended with 55
+overflows in the same box, and the antenna repair's incremental reroute
+after its first 337 diodes had not ended after 30 minutes, so that stage was
+stopped and started again at commit ac148d7, which leaves the diodes to the
+detailed-route stage when overflow is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Func setup at slow
+     - Run 13c
+     - Run 15
+     - Run 15b
+   * - After the tree, placement parasitics (flow's repair log)
+     - -0.901 ns
+     - -0.299 ns
+     - -0.334 ns
+   * - Tree database, placement parasitics, WNS / TNS
+     - -0.975 ns / -
+     - -0.801 ns / -3.11 ns
+     - -0.398 ns / -1.55 ns
+   * - Global-route database, global-route parasitics, WNS / TNS
+     - -1.437 ns / -80.42 ns (routed database)
+     - -
+     - -1.219 ns / -30.66 ns
+   * - Global-route overflow (total)
+     - 0
+     - 58
+     - 55
+
+On the global routes the worst classes of run 15b are the interpolator's
+partial products from the local weight copy (-1.219 ns, 19 endpoints) and
+from the transport registers (-1.185 ns, 10), the third stage of the complex
+product (-0.745 ns), and ``u_interp.interpolated`` into its first stage
+(-0.683 ns, 14), 120 endpoints in all. Each of these paths reads 0.6 to
+0.9 ns worse on the global routes than on placement parasitics, so the 0.4 ns
+margin of the tree's repair was not enough. The last stage of the worst
+path on placement parasitics is a small XNOR driving 73 fF to a flop placed
+away from its cone, behind a long-wire buffer (0.84 and 0.44 ns).

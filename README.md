@@ -32,6 +32,18 @@ and the gate-level bench among them). Of the project's checks only
 SIGNOFF FAIL (slack, electrical, that pending row, and figures still
 recorded from run 10 at the time).
 
+The RTL has changed since run 13c. Commit 188308b splits the complex
+product into three stages and copies the weights into the interpolator, for
+run 13c's worst setup paths, and the flow now repairs shift hold in its ECO,
+estimates the ECO's changes from the global routes and buffers the
+pass-through's middle leg. Run 15b (`runs/14_pipeline.rst`) carries these
+changes. It reached detailed routing in the time available, and its
+sign-off has not been run. On global-route parasitics it reads func setup
+-1.219 ns, TNS -30.66 ns (run 13c's routed database: -1.437 ns, TNS
+-80.42 ns), with 55 global-route overflows in the band over the west anchor
+column. The table below is therefore still run 13c's, from before the RTL
+change.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -1.897 ns, TNS -47.05 ns (143 endpoints) at the slow corner, in the first stage of the complex product (7.3 ns of logic from `u_interp` into `u_cmac`) and from the weight registers into the interpolator; typical +1.575 ns, fast +2.457 ns | sign-off, run 13c |
