@@ -20,9 +20,10 @@ What changed since run 13c
   interpolator in stage 3 (``u_interp.tap_weights``), and weight-table row 3
   moves to the table's own group. The bench passes unchanged (15 of 15 runs,
   100% lines and branches, golden cases included) and the mutants pass with
-  the same six survivors as before. ``make formal`` was not run again,
-  because the four proved survivors lie in ``vpc_anchor``, ``vpc_mbist`` and
-  ``vpc_apb``, which did not change.
+  the same six survivors as before. The proofs of ``make formal`` read the
+  whole slice, so they were run again on the new RTL (41 minutes on six
+  CPUs): each of the four mutants is proved equivalent (PASS) and each bad
+  input fails, as before.
 - The ECO has a third round, hold on the shift constraints, for the chain
   heads behind ``scan_in`` and the APB inputs.
 - The ECO's resizer estimates from the global routes. With the extracted
