@@ -157,3 +157,11 @@ product (-0.745 ns), and ``u_interp.interpolated`` into its first stage
 margin of the tree's repair was not enough. The last stage of the worst
 path on placement parasitics is a small XNOR driving 73 fF to a flop placed
 away from its cone, behind a long-wire buffer (0.84 and 0.44 ns).
+
+The detailed route reached 0 violations in its own passes (17,880 after the
+first), and then the stage's antenna repair ran four rounds, each followed
+by the router: 386 violations (609 diodes, routed to 0 again), 39 (51
+diodes, to 0), 9 (10 diodes, to 0) and 2 (2 diodes). The run was stopped in
+the router's pass after that last round, at 103 violations, when the
+session's time ran out. The ECO, the final database and sign-off were not
+reached, so run 15b gives no extracted or signed-off figure.

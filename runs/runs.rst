@@ -187,6 +187,16 @@ area without macros. A dash means the stage was not reached.
      - -
      - -
 
+   * - 15b
+     - tree at fef6620, route at ac148d7 (placement of run 15)
+     - detailed route with its antenna rounds, stopped
+     - -1.219 (global-route parasitics)
+     - -30.66
+     - -
+     - 55 (total overflow)
+     - 0 before the last antenna round
+     - -
+
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
 ``04_scan_and_clock_tree.rst``, ``05_channel_fences.rst``,

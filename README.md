@@ -37,8 +37,9 @@ product into three stages and copies the weights into the interpolator, for
 run 13c's worst setup paths, and the flow now repairs shift hold in its ECO,
 estimates the ECO's changes from the global routes and buffers the
 pass-through's middle leg. Run 15b (`runs/14_pipeline.rst`) carries these
-changes. It reached detailed routing in the time available, and its
-sign-off has not been run. On global-route parasitics it reads func setup
+changes. It was stopped in detailed routing, after the router had reached 0
+violations and during its last antenna round, so its ECO and sign-off have
+not been run. On global-route parasitics it reads func setup
 -1.219 ns, TNS -30.66 ns (run 13c's routed database: -1.437 ns, TNS
 -80.42 ns), with 55 global-route overflows in the band over the west anchor
 column. The table below is therefore still run 13c's, from before the RTL
