@@ -59,10 +59,16 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 # The routability mode never reached its target here (a quarter of its tiles
 # stayed over) and added two minutes, and a trial global route of its
-# placement overflowed as much as one without it. The cells fill a third of
-# the free core, so a density of one half spreads them instead.
+# placement overflowed as much as one without it.
+# The cells fill about 45% of the free core. At a density of 0.50 the placer
+# spread them evenly over it, and the interpolator's bank 0 multipliers lay
+# up to 400 um west of their registers, in the band above the west anchor
+# column. With 0.68 the datapath stays in the centre column. On the placed
+# database with ideal clocks, setup read -1.712 ns at 0.50, -0.833 ns at 0.60
+# and -1.090 ns at 0.68, and on global routes -2.179, -1.597 and -1.492 ns
+# (TNS -133.3, -88.3 and -82.2 ns), none with overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.68
 
 # Each macro channel is fenced for global placement and holds its own bank's
 # or symbol pair's logic only, and the rest of the logic is kept out of the
