@@ -68,19 +68,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# CLOCK WIRES
-# In run 17 one level-5 buffer of group 2 drove the output stage's row 3
-# gates at the south edge and two leaf buffers in the east column over about
-# 1.5 mm of wire (0.30 pF), so the gates' clock pins slewed at 0.66 ns at the
-# typical corner against sign-off's 0.15 ns, and the row's flops came 0.605 ns
-# after their group's mean. Clock wires over 450 um get repeaters before the
-# hold rounds. On the tree stage's database this left no clock pin over
-# 0.15 ns at typical, and 300 um moved the group means out of the stagger
-# window.
-if {$mode eq "capture"} {
-  repair_clock_nets -max_wire_length 450
-}
-
 # The resizer estimates the nets that it changes only from its own
 # parasitics, and with the extracted ones alone it gave every new net no wire
 # at all (EST-0027): run 13c's functional round reported -0.952 ns and
