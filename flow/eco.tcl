@@ -68,15 +68,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The resizer estimates the nets that it changes only from its own
-# parasitics, and with the extracted ones alone it gave every new net no wire
-# at all (EST-0027): run 13c's functional round reported -0.952 ns and
-# sign-off -1.897 ns. The global routes serve instead. On run 13c's routed
-# database they read -1.437 ns against -1.369 ns extracted, where placement
-# parasitics read -0.978 ns.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic. The
 # flow's port buffering passes over ports that meet only gates under case
@@ -106,6 +97,18 @@ if {$mode eq "func"} {
   }
   puts "ECO $mode: $port_buffers port buffers"
 }
+
+# The resizer estimates the nets that it changes only from its own
+# parasitics, and with the extracted ones alone it gave every new net no wire
+# at all (EST-0027): run 13c's functional round reported -0.952 ns and
+# sign-off -1.897 ns. The global routes serve instead. On run 13c's routed
+# database they read -1.437 ns against -1.369 ns extracted, where placement
+# parasitics read -0.978 ns. The port buffers go in first, because with
+# the global routes as the source insert_buffer legalizes each new buffer, and
+# the detailed placer, not yet set up in this session, stopped on a division
+# by zero (signal 8 in dpl::Opendp::pointOffMacro, run 17).
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
 
 # Where the repair splits a net, the new nets have no extracted parasitics.
 # In run 10 this repair put a sg13g2_buf_1 on bank 0's write data, which then
