@@ -65,7 +65,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT BUFFERS
@@ -103,10 +102,19 @@ if {$mode eq "func"} {
 # at all (EST-0027): run 13c's functional round reported -0.952 ns and
 # sign-off -1.897 ns. The global routes serve instead. On run 13c's routed
 # database they read -1.437 ns against -1.369 ns extracted, where placement
-# parasitics read -0.978 ns. The port buffers go in first, because with
-# the global routes as the source insert_buffer legalizes each new buffer, and
-# the detailed placer, not yet set up in this session, stopped on a division
-# by zero (signal 8 in dpl::Opendp::pointOffMacro, run 17).
+# parasitics read -0.978 ns.
+# The capture and shift rounds change few nets and route them incrementally.
+# The functional round routes every net again at its end, so it estimates
+# from a global route of the whole netlist, port buffers included. In run 17
+# a port buffer inserted after global_route -start_incremental left the
+# estimate without routes (EST-0005), and one inserted with the global routes
+# as the source was legalized by a detailed placer not yet set up (signal 8
+# in dpl::Opendp::pointOffMacro).
+if {$mode eq "func"} {
+  global_route -congestion_iterations 50 -allow_congestion
+} else {
+  global_route -start_incremental
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 
@@ -185,8 +193,10 @@ dict for {name net} $touched {
   }
 }
 puts "ECO $mode: $unwired nets to route again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+if {$mode ne "func"} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+}
 
 # With every wire gone, the functional round routes globally afresh, as the
 # route stage did. In run 13c the incremental route of all nets ended with
