@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT BUFFERS
@@ -100,23 +101,19 @@ if {$mode eq "func"} {
 # The resizer estimates the nets that it changes only from its own
 # parasitics, and with the extracted ones alone it gave every new net no wire
 # at all (EST-0027): run 13c's functional round reported -0.952 ns and
-# sign-off -1.897 ns. The global routes serve instead. On run 13c's routed
-# database they read -1.437 ns against -1.369 ns extracted, where placement
-# parasitics read -0.978 ns.
-# The capture and shift rounds change few nets and route them incrementally.
-# The functional round routes every net again at its end, so it estimates
-# from a global route of the whole netlist, port buffers included. In run 17
-# a port buffer inserted after global_route -start_incremental left the
-# estimate without routes (EST-0005), and one inserted with the global routes
-# as the source was legalized by a detailed placer not yet set up (signal 8
-# in dpl::Opendp::pointOffMacro).
-if {$mode eq "func"} {
-  global_route -congestion_iterations 50 -allow_congestion
-} else {
-  global_route -start_incremental
+# sign-off -1.897 ns. The hold rounds therefore estimate from the global
+# routes. On run 13c's routed database they read -1.437 ns against -1.369 ns
+# extracted, where placement parasitics read -0.978 ns.
+# The functional round stays on the extracted parasitics. In run 17 its
+# estimate from the global routes read -5.496 ns against -0.828 ns extracted
+# (-3.637 ns after a full global route), and repair_design then stopped on a
+# net whose global route reached one of its two pins (RSZ-0074). A port
+# buffer inserted with the global routes as the source was also legalized by a
+# detailed placer not yet set up (signal 8 in dpl::Opendp::pointOffMacro).
+if {$mode ne "func"} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
 }
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
 
 # Where the repair splits a net, the new nets have no extracted parasitics.
 # In run 10 this repair put a sg13g2_buf_1 on bank 0's write data, which then
@@ -193,10 +190,8 @@ dict for {name net} $touched {
   }
 }
 puts "ECO $mode: $unwired nets to route again"
-if {$mode ne "func"} {
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
-}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
 # With every wire gone, the functional round routes globally afresh, as the
 # route stage did. In run 13c the incremental route of all nets ended with
