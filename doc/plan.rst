@@ -380,12 +380,20 @@ macro faces a channel of logic and no vertical route crosses a macro.
   again, as the anchor write data did, has its outside loads taken from
   above the entry, so each channel's mouth is crossed once. Clock nets get
   the same treatment after the tree is built, ahead of its balancing.
-- Placement is timing-driven, and the flow has no repair at global route.
-  The last setup and hold fixes are an ECO on the routed database, in three
-  rounds (hold in capture, hold in shift, then setup and hold in func). Its
-  resizer estimates the nets from the global routes, because with the
-  extracted parasitics alone it gave every net that it changed no wire
-  (EST-0027). It also buffers every port that switches and still
+- Placement is timing-driven at a target density of 0.68, and the flow has
+  no repair at global route. At 0.50 the placer spread the cells evenly over
+  the free core and pulled the interpolator's multipliers into the band over
+  the west anchor column (run 15b). At 0.68 the datapath stays in the centre
+  column, and global-route TNS fell from -30.66 to -15.20 ns with no
+  overflow left (run 17).
+- The last setup and hold fixes are an ECO on the routed database, in three
+  rounds (hold in capture, hold in shift, then setup and hold in func). The
+  hold rounds' resizer estimates the nets from the global routes, because
+  with the extracted parasitics alone it gave every net that it changed no
+  wire (EST-0027). The functional round repairs on the extracted
+  parasitics, since its estimate from the global routes read 4.7 ns worse
+  than extraction and the resizer then stopped on it (RSZ-0074, run 17). It
+  also buffers every port that switches and still
   meets logic directly, and then routes every net again, globally afresh and
   then in detail, because an incremental route of the touched nets alone
   stopped on existing wires at the macro pin edges (DRT-1010), and an

@@ -196,6 +196,24 @@ area without macros. A dash means the stage was not reached.
      - 55 (total overflow)
      - 0 before the last antenna round
      - -
+   * - 16
+     - 3cd1e64
+     - tree stage, stopped (placement byte for byte run 15's)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 17
+     - cf7887f, ECO at e5d495c
+     - ECO, functional round routing
+     - -1.334 (global-route parasitics)
+     - -15.20
+     - -
+     - 0
+     - 0 after detailed route
+     - -
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -204,6 +222,7 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``08_channel_mouths_once.rst``, ``09_first_gds.rst``,
 ``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
 from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
-13c), ``14_pipeline.rst`` (runs 14 to 15b). ``test_work.rst`` records the macro
+13c), ``14_pipeline.rst`` (runs 14 to 15b), ``17_density.rst`` (runs 16 and
+17, the density trial and the ECO's functional round). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.
