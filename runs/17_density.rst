@@ -195,3 +195,101 @@ round's database with the same commands as ``flow/flow.mk``, and ``make
 signoff`` then went on from the final database. The change to the script
 touches only the functional round, so the capture and shift databases are
 those that commit e5d495c makes.
+
+Sign-off of run 17
+------------------
+
+The sign-off command ran on the final database of commit e5d495c's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Func setup at slow
+     - WNS (ns)
+     - TNS (ns)
+   * - Global-route database, global-route parasitics (before the ECO)
+     - -1.334
+     - -15.20
+   * - ECO functional round, extracted, before its repairs
+     - -0.828
+     - -
+   * - Sign-off, extracted, 5% OCV
+     - -5.469 (290 endpoints)
+     - -219.8
+
+The worst paths end on single-load nets that the ECO's full reroute left with
+hundreds of femtofarads:
+
+::
+
+   _76233_/Y  (sg13g2_a21oi_1)  456.5 fF  slew 5.836  delay 4.241
+     u_apb.request_addr[4] to u_regs.response_rdata[12], max delay 7.27 ns, -5.469 ns
+   _52687_/X  (sg13g2_xor2_1)   328.5 fF  slew 4.200  delay 3.120
+     u_anchor.g_transport[0].transport[22] to
+     u_interp.g_part[1].g_bank[0].partial_low[17], -4.352 ns
+
+``_52687_`` stands at x 589 um in the band over the west anchor column and
+its flop at x 980 um, in the routed database as in the final one, so the
+bank 0 products' last gates still lie west of the centre column at a density
+of 0.68, although their registers moved in. The electrical misses have the
+same cause (64 pins over the slew limit at slow, worst 5.879 ns at
+``_76237_/B``), and 15 pins over capacitance are mostly the ECO's hold
+buffers driving long nets (``hold22438``, 502.5 fF against 300). Hold misses
+by 0.079 ns at fast in both modes, on scan-data pins inside the weight table.
+Clocks pass: on the extracted parasitics the clock slew stays within the
+limit, where the tree stage's placement estimate had read 0.66 ns.
+
+We did not time the routed database before the ECO with sign-off's
+extraction, so how much of the loss the reroute made, against what the
+routes of the detailed-route stage already held, is not separated. Next:
+
+- keep the interpolator's and complex product's gates in the centre column
+  with a placement region found by connection, as the channels' fences are;
+- time the routed database before and after the ECO with the same
+  extraction, and route only the nets that the functional round changed if
+  the full reroute is the cause.
+
+The command's verdict::
+
+   SIGNOFF FAIL vpc_slice (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record failed because ``runs/signoff.csv`` still held run 13c's figures
+(setup, power, cell area, wire length and the endpoint counts moved). The
+project's checks were run one by one on the sign-off results, the targets
+that ``make signoff`` runs after the command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Check
+     - Result
+     - Figure
+   * - ``make stagger``
+     - fail
+     - slow: group 0 to group 1 1.132 ns apart (1.15 to 1.35 required), 40
+       pins more than 0.4 ns from their group's mean, worst +0.577 ns in the
+       weight table's rows 0 and 1; fast passes
+   * - ``make scan-enable``
+     - fail
+     - slow: group 0's clock gates -0.093 ns (``u_regs.g_table[1]`` gate
+       copies), flops +0.437 ns; fast passes
+   * - ``make capture-hold``
+     - pass
+     - both corners
+   * - ``make shift-ir``
+     - pass
+     - VDD 1.362%, VSS 1.278% at 1.25 x 141.4 mW
+   * - ``make power-average``
+     - pass
+     - 98.2 mW over the peak window, 69.5 mW over the whole workload (71%)
+   * - ``make scan-check``, ``scan-shift``, ``bist-netlist``
+     - pass
+     - groups 1292, 1362, 1296, 1277 flops, chains of 326 to 327
+   * - ``make fourstate``, ``floorplan-final``, ``topmetal2``
+     - pass
+     - 52.6% at the start of placement, no TopMetal2
+
+No release run and no hand-off views were made from run 17, so the
+integration notes still give run 13c's figures.

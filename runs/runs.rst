@@ -207,13 +207,13 @@ area without macros. A dash means the stage was not reached.
      - -
    * - 17
      - cf7887f, ECO at e5d495c
-     - ECO, functional round routing
-     - -1.334 (global-route parasitics)
-     - -15.20
-     - -
+     - sign-off (SIGNOFF FAIL: slack, electrical, record)
+     - -5.469 (-1.334 on global routes before the ECO)
+     - -219.8 (-15.20)
+     - -0.079 (func and shift, fast)
      - 0
-     - 0 after detailed route
-     - -
+     - 0
+     - 851,487
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,

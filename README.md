@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 13c](runs/13c_final.png)
+![vpc_slice routed, run 17](runs/17_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -18,54 +18,47 @@ and `doc/design_review.rst` keeps the review findings.
 
 ## Status
 
-The design is **not signed off**. Run 13c (`runs/13_closure.rst`) is the
-latest full run: `make signoff` from commit f828dbc took it through the ECO on
-the routed database to GDS, the sign-off command in both modes at every
-corner and the project's checks. Its synthesis and floorplan were taken over
-from an earlier run of the same RTL and scripts rather than rebuilt. Sign-off
-leaves slack and electrical open, both in `signoff/pending`. Its only other
-failure was the pending row of clocks, which nothing failed under and which
-is now removed, so every other check of the command passes (crossings, with
-`shift` taken as a mode that only shifts the chains, clocks, LVS, DRC, IR
-and the gate-level bench among them). Of the project's checks only
-`make stagger` fails. `signoff run --release` on the same results gave
-SIGNOFF FAIL (slack, electrical, that pending row, and figures still
-recorded from run 10 at the time).
-
-The RTL has changed since run 13c. Commit 188308b splits the complex
-product into three stages and copies the weights into the interpolator, for
-run 13c's worst setup paths, and the flow now repairs shift hold in its ECO,
-estimates the ECO's changes from the global routes and buffers the
-pass-through's middle leg. Run 15b (`runs/14_pipeline.rst`) carries these
-changes. It was stopped in detailed routing, after the router had reached 0
-violations and during its last antenna round, so its ECO and sign-off have
-not been run. On global-route parasitics it reads func setup
--1.219 ns, TNS -30.66 ns (run 13c's routed database: -1.437 ns, TNS
--80.42 ns), with 55 global-route overflows in the band over the west anchor
-column. The table below is therefore still run 13c's, from before the RTL
-change.
+The design is **not signed off**. Run 17 (`runs/17_density.rst`) is the
+latest full run: `make signoff` from an empty build folder at commit cf7887f,
+with the RTL of commit 188308b and a placement density of 0.68, through the
+ECO on the routed database to GDS and the sign-off command in both modes at
+every corner. The ECO's functional round failed three times and was run again
+at commit e5d495c, which changes only that round. Its global route ended with
+no overflow and its detailed route with no violation, and on the global routes
+before the ECO the worst setup path read -1.334 ns (TNS -15.20 ns). The ECO's
+full reroute left single-load nets of 328 to 456 fF (one of them between a
+gate and its flop 390 um apart), and sign-off reads
+func setup -5.469 ns with 64 slew and 15 capacitance misses. Slack and
+electrical are open in `signoff/pending`. Every other check of the command
+passes (clocks, crossings, DRC, LVS, IR and the gate-level bench among them)
+except the record, because `runs/signoff.csv` still held run 13c's figures.
+Of the project's checks `make stagger` and `make scan-enable` fail, both at
+the slow corner, and every other one passes. The project's checks were run
+one by one on the sign-off results (the same targets that `make signoff`
+runs after the command). No release run or hand-off was made from run 17, so the integration notes
+still give run 13c's figures.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -1.897 ns, TNS -47.05 ns (143 endpoints) at the slow corner, in the first stage of the complex product (7.3 ns of logic from `u_interp` into `u_cmac`) and from the weight registers into the interpolator; typical +1.575 ns, fast +2.457 ns | sign-off, run 13c |
-| Hold | met at both corners | func met (+0.013 ns at fast); shift not met: -0.079 ns at fast (21 chain-head scan inputs, `scan_in[12]` worst), `out_valid` output hold -0.052 ns | sign-off, run 13c |
+| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -5.469 ns, TNS -219.8 ns (290 endpoints) at the slow corner, on single-load nets of 328 to 456 fF after the ECO's reroute (an APB request register into `u_regs.response_rdata` under its 7.27 ns max delay, and the transport registers into the interpolator's bank 0 partial products, -4.352 ns); typical +0.002 ns, fast +1.990 ns; before the ECO -1.334 ns, TNS -15.20 ns on global routes | sign-off, run 17 |
+| Hold | met at both corners | not met: -0.079 ns at fast in func (8 endpoints) and shift (10), -0.019 ns at typical, all on scan-data pins inside the weight table; slow met | sign-off, run 17 |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 43,550 at synthesis with buffers; standard-cell area 871,140 um2 after routing | sign-off, run 13c |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.0% at the start of placement | `make floorplan-final`, run 13c |
-| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 13c |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1228, 1250, 1218, 1277 flops (2.7% from their mean), chains 310 to 311, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 13c |
-| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 13c |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met: group means 1.186 to 1.319 ns apart at slow and 1.228 to 1.263 ns at fast, within the window; fast passes, but 117 clock pins at slow lie more than 0.4 ns from their group's mean, worst +0.486 ns (the BIST compare registers of anchor channel 0), against 186 and +0.632 ns in run 10; APB 0.07 to 0.13 ns after group 3 | `make stagger`, run 13c |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners, worst setup +0.505 ns (group 0 flops at slow) | `make scan-enable`, run 13c |
-| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 13c |
-| Routing | no overflow, no DRC | global route 0 GCells over, detailed route and ECO route clean, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 13c |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.614% VDD, 0.676% VSS at 107.8 mW over the workload's peak window (limit 1.6%); shift 1.26% VDD, 1.24% VSS at 1.25 x 147.9 mW from the ten taps | sign-off, `make shift-ir`, run 13c |
-| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock slew 142 ps, port registers within 0.318 ns of their mean on `core_clk` (limit 0.5) and 0.414 ns on the scan clocks (limit 0.6) | sign-off, run 13c |
-| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 8 pins over slew (bank 3 `A_DIN[43]`, 0.780 ns against 0.595), 17 over capacitance (the pass-through's middle leg, 358.5 fF against 300); every port has its buffer | sign-off, run 13c |
-| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 13c |
-| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL and on the final netlist, 100% lines and branches, mutants pass; four survivors proved equivalent by `make formal` | sign-off, run 13c; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 107.8 mW over the peak window, 78.9 mW over the whole workload (73%) | `make power-average`, run 13c |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack and electrical open | sign-off, run 13c |
+| Cells | about 31,000 | 44,080 at synthesis with buffers; standard-cell area 851,487 um2 after routing | sign-off, run 17 |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.6% at the start of placement | `make floorplan-final`, run 17 |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 17 |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1296, 1277 flops (4.2% from their mean), chains 326 to 327, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 17 |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 17 |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: group 0 to group 1 1.132 ns apart (1.15 to 1.35 required), 40 clock pins more than 0.4 ns from their group's mean, worst +0.577 ns (weight-table rows 0 and 1 in group 0); fast passes (1.203 to 1.292 ns apart, every pin within 0.25 ns); APB 0.15 to 0.18 ns after group 3 at slow | `make stagger`, run 17 |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | not met at slow: the clock gates of group 0 miss setup by 0.093 ns (the weight table's gate copies); every flop meets (worst +0.437 ns); fast passes | `make scan-enable`, run 17 |
+| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 17 |
+| Routing | no overflow, no DRC | global route 0 GCells over, detailed route and ECO route 0 violations, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 17 |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.55% VDD, 0.72% VSS at 98.2 mW over the workload's peak window (limit 1.6%); shift 1.36% VDD, 1.28% VSS at 1.25 x 141.4 mW from the ten taps | sign-off, `make shift-ir`, run 17 |
+| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock slew 139 ps, port-register skew within each clock's limit in both modes at every corner | sign-off, run 17 |
+| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 64 pins over slew at slow (worst `_76237_/B`, 5.879 ns against 2.507), 15 over capacitance (worst the ECO's hold buffer `hold22438`, 502.5 fF against 300); fanout met; the ECO buffered 24 ports | sign-off, run 17 |
+| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 17 |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL, the gate-level bench passes on the final netlist (22 of 22 items), coverage and mutants pass; four survivors proved equivalent by `make formal` | sign-off, run 17; `runs/test_work.rst` |
+| Power without the peak window | compared with the window's | 98.2 mW over the peak window, 69.5 mW over the whole workload (71%) | `make power-average`, run 17 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack, electrical and the stagger open | sign-off, run 17 |
 
 The RTL is frozen at commit bb7d0ea and changed three times since, at
 commits c43473b, e364de8 and 188308b, for reasons from the sign-off of runs
