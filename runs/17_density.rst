@@ -255,7 +255,9 @@ The command's verdict::
    SIGNOFF FAIL vpc_slice (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record failed because ``runs/signoff.csv`` still held run 13c's figures
-(setup, power, cell area, wire length and the endpoint counts moved). The
+(setup, power, cell area, wire length and the endpoint counts moved). A run
+of the command with ``--record``, limited to the checks that give the
+recorded figures, then wrote run 17's figures there. The
 project's checks were run one by one on the sign-off results, the targets
 that ``make signoff`` runs after the command:
 

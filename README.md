@@ -32,6 +32,8 @@ func setup -5.469 ns with 64 slew and 15 capacitance misses. Slack and
 electrical are open in `signoff/pending`. Every other check of the command
 passes (clocks, crossings, DRC, LVS, IR and the gate-level bench among them)
 except the record, because `runs/signoff.csv` still held run 13c's figures.
+A run with `--record` of the checks that give those figures then wrote run
+17's figures there.
 Of the project's checks `make stagger` and `make scan-enable` fail, both at
 the slow corner, and every other one passes. The project's checks were run
 one by one on the sign-off results (the same targets that `make signoff`
