@@ -169,14 +169,15 @@ dict for {name state} $before {
     }
   }
 }
-# The functional round routes every signal net again from its guides. With
-# only the touched nets unwired, run 09's ECO route stopped in its first pass
-# with DRT-1010 (a non-orthogonal wire) on 31 new and untouched nets at the
-# pin edges of the macros and the east ports, which its own first route had
-# laid clean.
+# The functional round also routes the nets that the two hold rounds left
+# unwired. Run 17's functional round unwired every net and routed the block
+# again. The new routes took the worst path from -0.152 ns after the round's
+# repair to -5.469 ns at sign-off, because single-load nets were laid with
+# detours (_36394_ from 600 um to 2,242 um, _02004_ from 402 um to 1,833 um).
+# Wires that no repair touched therefore stay as the route stage laid them.
 if {$mode eq "func"} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
       dict set touched [$net getName] $net
     }
   }
@@ -189,14 +190,14 @@ dict for {name net} $touched {
     incr unwired
   }
 }
-puts "ECO $mode: $unwired nets to route again"
+puts "ECO $mode: [dict size $touched] nets to route, $unwired of them unwired here"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
-# With every wire gone, the functional round routes globally afresh, as the
-# route stage did. In run 13c the incremental route of all nets ended with
-# congestion (GRT-0115), and once the antenna repair had rerouted its diodes'
-# nets the detailed route refused the congested guides (DRT-0352).
+# Guides for every net come from a fresh global route, since the nets of the
+# hold rounds were unwired in sessions of their own. In run 13c the
+# incremental route of every net ended with congestion (GRT-0115). The router
+# then lays only the nets without wires.
 if {$mode eq "func"} {
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
