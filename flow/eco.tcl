@@ -175,16 +175,18 @@ dict for {name state} $before {
 # repair to -5.469 ns at sign-off, because single-load nets were laid with
 # detours (_36394_ from 600 um to 2,242 um, _02004_ from 402 um to 1,833 um).
 # Wires that no repair touched therefore stay as the route stage laid them,
-# except at the macros. The router reads an existing wire that ends on a
-# macro pin as a non-orthogonal step at the pin edge and stops (DRT-1010 in
-# run 09, and on 28 nets at the pins of bank 2 and symbol pair 0 in run 18's
-# first try), so every net at a macro pin is routed again.
+# except at the macros and ports. The router reads an existing wire that ends
+# on a macro pin as a non-orthogonal step at the pin edge and stops (DRT-1010
+# on 28 nets at the pins of bank 2 and symbol pair 0 in run 18's first try).
+# In run 09 it stopped so at the east ports too. Every net at a macro pin or
+# a port is therefore routed again.
 if {$mode eq "func"} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set route_again [expr {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1}]
+    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+    set route_again [expr {($pins > 1 && [$net getWire] eq "NULL") || [$net getBTermCount] > 0}]
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set route_again 1
