@@ -177,8 +177,8 @@ dict for {name state} $before {
 # Wires that no repair touched therefore stay as the route stage laid them,
 # except at the macros and ports. The router reads an existing wire that ends
 # on a macro pin as a non-orthogonal step at the pin edge and stops (DRT-1010
-# on 28 nets at the pins of bank 2 and symbol pair 0 in run 18's first try).
-# In run 09 it stopped so at the east ports too. Every net at a macro pin or
+# in run 09, and on 28 nets at the pins of bank 2 and symbol pair 0 in run
+# 18's first try). In run 09 it stopped so at the east ports too. Every net at a macro pin or
 # a port is therefore routed again.
 if {$mode eq "func"} {
   foreach net [$block getNets] {
