@@ -209,14 +209,12 @@ puts "ECO $mode: [dict size $touched] nets to route, $unwired of them unwired he
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
-# Guides for every net come from a fresh global route, since the nets of the
-# hold rounds were unwired in sessions of their own. In run 13c the
-# incremental route of every net ended with congestion (GRT-0115). The router
-# then lays only the nets without wires.
-if {$mode eq "func"} {
-  global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
-}
+# The guides of the nets that stay unwired from the hold rounds, and of the
+# nets at the macros and ports, are kept in the database from their last
+# global route. A fresh global route of every net in this round (run 18's
+# second try) gave new guides to the wired nets as well, and the detailed
+# route's first pass ended with 552,050 violations, most of them Metal3
+# shorts and Metal2 minimum areas.
 global_connect
 
 # ROUTE
