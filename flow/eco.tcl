@@ -169,30 +169,22 @@ dict for {name state} $before {
     }
   }
 }
-# The functional round also routes the nets that the two hold rounds left
-# unwired. Run 17's functional round unwired every net and routed the block
-# again. The new routes took the worst path from -0.152 ns after the round's
-# repair to -5.469 ns at sign-off, because single-load nets were laid with
-# detours (_36394_ from 600 um to 2,242 um, _02004_ from 402 um to 1,833 um).
-# Wires that no repair touched therefore stay as the route stage laid them,
-# except at the macros and ports. The router reads an existing wire that ends
-# on a macro pin as a non-orthogonal step at the pin edge and stops (DRT-1010
-# in run 09, and on 28 nets at the pins of bank 2 and symbol pair 0 in run
-# 18's first try). In run 09 it stopped so at the east ports too. Every net at a macro pin or
-# a port is therefore routed again.
+# The functional round routes every signal net again in detail, from the
+# guides in the database. Only the nets that the three rounds changed get new
+# guides, and every other net keeps those of the route stage's global route.
+# Run 17's functional round also routed every net globally afresh, and that
+# route laid single-load nets with detours of up to 4.5 times their length
+# (_36394_ from 600 um to 2,242 um), which took the worst path from -0.152 ns
+# after the repair to -5.469 ns at sign-off. Routing only the changed nets in
+# detail, around the wires that stay, did not serve (run 18's first tries).
+# The router read a kept wire at a macro pin as a non-orthogonal step at the
+# pin edge and stopped (DRT-1010 on 28 nets, as in run 09), and with those
+# nets and the ports routed again as well its first pass still reached
+# 154,036 violations by 30% of the die, where run 17's full route ended its
+# first pass with 20,505.
 if {$mode eq "func"} {
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
-    set route_again [expr {($pins > 1 && [$net getWire] eq "NULL") || [$net getBTermCount] > 0}]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set route_again 1
-      }
-    }
-    if {$route_again} {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -208,13 +200,6 @@ dict for {name net} $touched {
 puts "ECO $mode: [dict size $touched] nets to route, $unwired of them unwired here"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
-
-# The guides of the nets that stay unwired from the hold rounds, and of the
-# nets at the macros and ports, are kept in the database from their last
-# global route. A fresh global route of every net in this round (run 18's
-# second try) gave new guides to the wired nets as well, and the detailed
-# route's first pass ended with 552,050 violations, most of them Metal3
-# shorts and Metal2 minimum areas.
 global_connect
 
 # ROUTE
