@@ -394,13 +394,14 @@ macro faces a channel of logic and no vertical route crosses a macro.
   parasitics, since its estimate from the global routes read 4.7 ns worse
   than extraction and the resizer then stopped on it (RSZ-0074, run 17). It
   also buffers every port that switches and still meets logic directly.
-  Only the nets that the three rounds changed are routed again, globally from
-  a fresh route of every net and then in detail around the wires that stay.
-  Run 17's functional round routed every net again and laid single-load nets
-  with detours of up to 4.5 times their length, which took its worst path
-  from -0.152 ns after the repair to -5.469 ns at sign-off. Run 09's route of
-  the touched nets alone had stopped on non-orthogonal wires at the macro pin
-  edges (DRT-1010), and run 17's routed database holds none.
+  Only the nets that the three rounds changed are routed again, with every
+  net at a macro pin or a port, globally from a fresh route of every net and
+  then in detail around the wires that stay. Run 17's functional round routed
+  every net again and laid single-load nets with detours of up to 4.5 times
+  their length, which took its worst path from -0.152 ns after the repair to
+  -5.469 ns at sign-off. The router stops on a kept wire at a macro pin, which
+  it reads as a non-orthogonal step at the pin edge (DRT-1010, runs 09 and
+  18), and run 09's route stopped so at the east ports as well.
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed
