@@ -214,6 +214,33 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 0
      - 851,487
+   * - 18
+     - run 17's routed database, ECO at 30c9d2a to 07a051d
+     - ECO, four tries, no final database
+     - -0.828 (extracted, shift round's output)
+     - -5.0
+     - -
+     - -
+     - 745 after the 13th pass
+     - -
+   * - 19
+     - ebd2010, ECO script of 07a051d
+     - ECO, not finished when the work stopped
+     - -0.588 (global routes)
+     - -17.20
+     - -
+     - 0
+     - 0 (route stage)
+     - -
+   * - release 1.0
+     - 2bd0a07 on run 17
+     - release run and hand-off (SIGNOFF FAIL: slack, electrical)
+     - -5.469
+     - -219.8
+     - -0.079
+     - 0
+     - 0
+     - 851,487
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -223,6 +250,7 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 ``10_clean_build.rst`` (with run 11) and ``10_handoff.rst`` (hand-off views
 from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
 13c), ``14_pipeline.rst`` (runs 14 to 15b), ``17_density.rst`` (runs 16 and
-17, the density trial and the ECO's functional round). ``test_work.rst`` records the macro
+17, the density trial and the ECO's functional round), ``18_eco_route.rst``
+(runs 18 and 19, the ECO's routing and two trials), ``release_1_0.rst``. ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.

@@ -1,0 +1,139 @@
+ECO routing and run 18
+======================
+
+Run 17's sign-off read func setup -5.469 ns on single-load nets of 328 to
+456 fF, although its ECO's functional round had read -0.828 ns on the
+extraction of its input and -0.152 ns after its repair. Run 18 finds the
+cause in that round's routing and repeats the ECO on run 17's routed
+database with the routing changed.
+
+Cause
+-----
+
+The same nets were measured in run 17's routed database (``5_route.odb``),
+in the shift round's output that the functional round starts from, and in
+the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Routed length (um)
+     - Routed database
+     - Shift round
+     - Final database
+   * - ``_36394_`` (``_76233_`` a21oi_1 to ``_76237_``, 326 um apart)
+     - 600.6
+     - 600.2
+     - 2,242.1
+   * - ``_02004_`` (``_52687_`` xor2_1 to ``partial_low[17]``, 391 um apart)
+     - 402.1
+     - 399.9
+     - 1,833.4
+
+The cells did not move. The functional round unwired every net and routed
+the block again, first globally afresh and then in detail, and the fresh
+global route laid these nets with detours. A fresh global route of the shift
+round's database with every wire removed, in a scratch session, ended with
+no overflow after its extra iterations but estimated ``_02004_`` at 261 fF
+against 36 fF from the guides kept in the database, and setup at -8.631 ns.
+Giving that route ``-critical_nets_percentage 10`` changed nothing. The
+extraction of the shift round's database read -0.828 ns over 15 endpoints
+(TNS -5.0 ns).
+
+Routing only the changed nets
+-----------------------------
+
+The first change (commits 30c9d2a to 6fd0a8d) kept the wires of every net
+that no round had changed and routed the rest in detail around them. Run 18
+was started for it from a copy of run 17's build folder through
+``5_route.odb``, with the checkout's files dated before that build so that
+``make signoff`` began at the ECO. Every stage before the ECO is unchanged
+since run 17's commit, and run 16 showed that the flow repeats byte for byte
+at eight threads. The capture and shift rounds gave databases with the same
+md5 as run 17's.
+
+- With 3,973 nets to route, the router's first pass reported DRT-1010
+  (``Unsupported non-orthogonal wire``) on 28 kept wires at the pins of bank
+  2 and symbol pair 0, for example ``(24.74, 129.99) to (24.96, 130.62)`` on
+  Metal3 of ``net20913``. A scan of every wire in the shift round's database
+  found no non-orthogonal segment, so the router makes the step itself where
+  a kept wire meets a macro pin. Run 09 had stopped in the same way. The
+  round was stopped.
+- With every net at a macro pin or a port routed again as well (5,720 nets)
+  and a fresh global route for the guides, the first pass ended with 552,050
+  violations, mostly Metal3 shorts (232,670) and Metal2 minimum areas
+  (112,675).
+- Without the fresh global route, so that only the changed nets got new
+  guides, the first pass had again reached 154,036 violations by 30% of the
+  die, and the round was stopped.
+
+The functional round now unwires every net, as before, but keeps the guides
+in the database (commit 07a051d). Only the nets that the three rounds
+changed get new guides from the incremental global route, and every other
+net is laid in detail along the guides of the route stage. Note that from
+commit ebd2010 on the round also reads the flow constraints' tighter
+``scan_en`` budget (see the trials below), so its repair resized 36 cells
+where run 17's resized 29.
+
+This fourth try routed 53,448 nets, and its detailed route did not settle.
+The first passes went as run 17's did, and then the count stayed high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Detailed route
+     - Violations after each pass
+   * - Run 17's route stage (fresh guides)
+     - 19,752, 7,310, 6,351, 841, 263, 221, 65, 16, 6, 6, 0
+   * - Run 17's ECO (fresh global route)
+     - 20,505, 7,780, 6,742, 1,294, 546, 166, 56, 45, 45, 0
+   * - Run 18's fourth try (database guides)
+     - 24,348, 9,084, 8,232, 2,032, 1,354, 1,089, 1,034, 854, 767, 762, 754
+
+After the ninth pass 611 of the 767 were Metal4 shorts. Where they lie has
+not been read yet. One candidate is the hold rounds' incremental global
+routes, which ended with congestion (GRT-0115 in both rounds) and gave
+their nets guides through the overflowing places. The try was left running at the lowest priority while
+the release below ran, and it had not finished when this record was
+written. Run 18 therefore has no final database and no sign-off, and the
+ECO of the flow is not yet one that both routes clean and keeps the nets'
+lengths.
+
+Trials for the next full run
+----------------------------
+
+Two trials ran from run 17's placed database on CPUs 8 to 11 with four
+threads, in scratch folders:
+
+- ``sg13g2_buf_1`` in the flow's don't-use list, since the placement repair
+  had built the ``scan_en`` fan-out tree and most repair buffers from it
+  (3,399 placement buffers and 1,496 fan-out buffers in run 17's final
+  netlist, one of them driving 193 fF at 1.205 ns of slew). The tree stage's
+  setup repair then started from -6.431 ns (run 17: -4.238 ns) and its first
+  pass ended at -1.273 ns (run 17: -0.224 ns). Not taken.
+- ``scan_en`` budgeted 1.0 ns inside the core period in the flow's
+  constraints. On the tree database the enable reached group 0's clock gates
+  with +1.834 ns in shift at the slow corner (placement estimate, ``make
+  scan-enable``'s script), against +0.983 ns for run 17, and the tree stage
+  ended with the same setup slack (-0.289 ns). Run 17's sign-off had read
+  -0.093 ns there. Taken (commit ebd2010), for run 19.
+
+Run 19
+------
+
+Run 19 is ``make signoff`` from an empty build folder at commit ebd2010, on
+CPUs 8 to 14 with eight threads, so it carries the tighter ``scan_en``
+budget from synthesis on. Its checkout was moved to commit 07a051d before it
+reached the ECO, which changes only the ECO script. The tree stage's repair
+log ended at +0.098 ns (run 17: -0.289 ns), the global route ended with no
+overflow, and on the global-route database our own timing script (global-
+route parasitics, propagated clocks, slow corner) read -0.588 ns, TNS
+-17.20 ns. The worst paths there run from ``u_anchor.g_transport[0]`` into
+the interpolator's bank 0 partial products and from ``u_seq.weight_row[0]``
+into ``u_regs.weight``. The detailed route reached no violation after its
+eleventh pass and three antenna rounds (0 after each).
+
+Its ECO uses the same functional round as run 18's fourth try, and it had
+not finished when the work stopped, so run 19 has no sign-off.

@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 17](runs/17_final.png)
+![vpc_slice routed, run 17 (release 1.0)](runs/17_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -18,27 +18,33 @@ and `doc/design_review.rst` keeps the review findings.
 
 ## Status
 
-The design is **not signed off**. Run 17 (`runs/17_density.rst`) is the
-latest full run: `make signoff` from an empty build folder at commit cf7887f,
-with the RTL of commit 188308b and a placement density of 0.68, through the
-ECO on the routed database to GDS and the sign-off command in both modes at
-every corner. The ECO's functional round failed three times and was run again
-at commit e5d495c, which changes only that round. Its global route ended with
-no overflow and its detailed route with no violation, and on the global routes
-before the ECO the worst setup path read -1.334 ns (TNS -15.20 ns). The ECO's
-full reroute left single-load nets of 328 to 456 fF (one of them between a
-gate and its flop 390 um apart), and sign-off reads
-func setup -5.469 ns with 64 slew and 15 capacitance misses. Slack and
-electrical are open in `signoff/pending`. Every other check of the command
-passes (clocks, crossings, DRC, LVS, IR and the gate-level bench among them)
-except the record, because `runs/signoff.csv` still held run 13c's figures.
-A run with `--record` of the checks that give those figures then wrote run
-17's figures there.
-Of the project's checks `make stagger` and `make scan-enable` fail, both at
-the slow corner, and every other one passes. The project's checks were run
-one by one on the sign-off results (the same targets that `make signoff`
-runs after the command). No release run or hand-off was made from run 17, so the integration notes
-still give run 13c's figures.
+The design is **not signed off**. Release 1.0 hands off run 17's database
+(`runs/release_1_0.rst`): `signoff run --release` on its results at commit
+2bd0a07 gave `SIGNOFF FAIL vpc_slice (not signed off): 28 passed; failed:
+slack, electrical`, and `make handoff` built every view and passed its
+consistency check. The table below comes from that run and release.
+
+Run 17 (`runs/17_density.rst`) is `make signoff` from an empty build folder
+at commit cf7887f, with the RTL of commit 188308b and a placement density of
+0.68, through the ECO on the routed database (its functional round run again
+by hand at commit e5d495c) to GDS and the sign-off command in both modes at
+every corner. Its global route ended with no overflow and its detailed route
+with no violation. Run 18 (`runs/18_eco_route.rst`) found why its setup fell
+from -0.828 ns on the extraction of the ECO's input to -5.469 ns at
+sign-off: the ECO's functional round routed the block globally afresh, and
+that route laid single-load nets with detours of over four times their
+length. Three ways of keeping the routed nets' wires or guides failed to
+route clean (DRT-1010 at the macro pins, then 154,036 violations in the
+first pass, then 745 after thirteen passes), so no later run has a final
+database yet. Run 19 (commit ebd2010, with a tighter
+`scan_en` budget in the flow) routed clean with -0.588 ns on its global
+routes, and its ECO had not finished when the work stopped.
+
+Slack and electrical stay open in `signoff/pending`, with the stagger and
+the scan-enable timing of the project's own checks, which fail at the slow
+corner. Every other check of the command passes, clocks, crossings, DRC,
+LVS, IR and the gate-level bench among them, and every other project check
+passes on run 17.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -60,7 +66,7 @@ still give run 13c's figures.
 | Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 17 |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL, the gate-level bench passes on the final netlist (22 of 22 items), coverage and mutants pass; four survivors proved equivalent by `make formal` | sign-off, run 17; `runs/test_work.rst` |
 | Power without the peak window | compared with the window's | 98.2 mW over the peak window, 69.5 mW over the whole workload (71%) | `make power-average`, run 17 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: slack, electrical and the stagger open | sign-off, run 17 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: release run on run 17 SIGNOFF FAIL (slack, electrical); stagger and scan enable open | release 1.0 |
 
 The RTL is frozen at commit bb7d0ea and changed three times since, at
 commits c43473b, e364de8 and 188308b, for reasons from the sign-off of runs
@@ -106,5 +112,6 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make final` | the ECO on the routed database (capture hold, shift hold, then functional setup and hold), final database and GDS |
 | `make signoff` | the final database, the sign-off command and every check above |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, SPEF, stand-alone mode SDCs, chain and group files and the reports in `build/handoff`, checked against each other (`HANDOFF_BUILD=folder` takes another run folder, `-j3` runs three sessions at once) |
+| `signoff run signoff/vpc_slice.toml --release --out build/signoff/release` | release run on the results of `make signoff`, against the figures in `runs/signoff.csv` (a run with `--record` of the checks that give them writes that file) |
 
 Build outputs go to `build/`, which is not committed.
