@@ -41,6 +41,15 @@ Giving that route ``-critical_nets_percentage 10`` changed nothing. The
 extraction of the shift round's database read -0.828 ns over 15 endpoints
 (TNS -5.0 ns).
 
+The route stage's global route had cleared its overflow, while the ECO's
+fresh routes left some: run 17's functional round wrote 25 overflowing
+GCells, 21 of them between x 700 and 800 um and y 800 and 900 um, and run
+18's second try 527, for example ``capacity:12 usage:13`` at (626, 878) um
+among nets of ``u_regs.g_table``. Both lie at the weight table and the
+west end of the interpolator's bank 0 products, where the hold rounds also
+put their buffers. The rip-up that clears overflow there is what lengthens
+nets that pass nearby, critical ones among them.
+
 Routing only the changed nets
 -----------------------------
 
@@ -137,3 +146,14 @@ eleventh pass and three antenna rounds (0 after each).
 
 Its ECO uses the same functional round as run 18's fourth try, and it had
 not finished when the work stopped, so run 19 has no sign-off.
+
+Next
+----
+
+- Relieve the routing around the weight table and bank 0's products, where
+  the ECO's global routes overflow, so that a fresh global route of the
+  ECO's database needs no rip-up there. The weight table's placement and
+  the hold rounds' buffers in that area are the first things to look at.
+- Then the ECO can keep its full reroute, which routes clean, and the
+  stagger and the hold misses can be judged on routes that the reroute did
+  not lengthen.
