@@ -46,8 +46,10 @@ fresh routes left some: run 17's functional round wrote 25 overflowing
 GCells, 21 of them between x 700 and 800 um and y 800 and 900 um, and run
 18's second try 527, for example ``capacity:12 usage:13`` at (626, 878) um
 among nets of ``u_regs.g_table``. Both lie at the weight table and the
-west end of the interpolator's bank 0 products, where the hold rounds also
-put their buffers. The rip-up that clears overflow there is what lengthens
+west end of the interpolator's bank 0 products. Of the 146 cells that the
+two hold rounds added, 10 stand between x 580 and 820 um and y 680 and
+1,000 um, about three times the block's average density of new cells. The
+rip-up that clears overflow there is what lengthens
 nets that pass nearby, critical ones among them.
 
 Routing only the changed nets
