@@ -169,19 +169,14 @@ dict for {name state} $before {
     }
   }
 }
-# The functional round routes every signal net again in detail, from the
-# guides in the database. Only the nets that the three rounds changed get new
-# guides, and every other net keeps those of the route stage's global route.
-# Run 17's functional round also routed every net globally afresh, and that
-# route laid single-load nets with detours of up to 4.5 times their length
-# (_36394_ from 600 um to 2,242 um), which took the worst path from -0.152 ns
-# after the repair to -5.469 ns at sign-off. Routing only the changed nets in
-# detail, around the wires that stay, did not serve (run 18's first tries).
-# The router read a kept wire at a macro pin as a non-orthogonal step at the
-# pin edge and stopped (DRT-1010 on 28 nets, as in run 09), and with those
-# nets and the ports routed again as well its first pass still reached
-# 154,036 violations by 30% of the die, where run 17's full route ended its
-# first pass with 20,505.
+# The functional round routes every signal net again, globally afresh and
+# then in detail. Routing only the changed nets in detail, around the wires
+# that stay, did not serve (run 18). The router read a kept wire at a macro
+# pin as a non-orthogonal step at the pin edge and stopped (DRT-1010 on 28
+# nets, as in run 09), and with those nets and the ports routed again as well
+# its first pass still reached 154,036 violations by 30% of the die. With
+# every net unwired but the route stage's guides kept, the detailed route
+# stood at 745 violations after 13 passes.
 if {$mode eq "func"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -200,6 +195,22 @@ dict for {name net} $touched {
 puts "ECO $mode: [dict size $touched] nets to route, $unwired of them unwired here"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+
+# The fresh global route takes more of each layer than the route stage's.
+# With the route stage's adjustments it cleared its overflow at the weight
+# table by detours, which lengthened single-load nets up to 4.5 times
+# (_36394_ from 600 um to 2,242 um) and took run 17's worst path from
+# -0.152 ns after the repair to -5.469 ns at sign-off. On run 17's shift-round
+# database these adjustments gave _02004_ 43 fF against 261 fF, and setup on
+# the global routes -0.507 ns against -8.631 ns, with no overflow left.
+if {$mode eq "func"} {
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.05
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
 global_connect
 
 # ROUTE
