@@ -394,17 +394,18 @@ macro faces a channel of logic and no vertical route crosses a macro.
   parasitics, since its estimate from the global routes read 4.7 ns worse
   than extraction and the resizer then stopped on it (RSZ-0074, run 17). It
   also buffers every port that switches and still meets logic directly.
-  Every net is then routed again in detail along the guides in the
-  database. Only the nets that the three rounds changed get new guides, from
-  an incremental global route, and every other net keeps those of the route
-  stage. Run 17's round routed every net globally afresh as well, and that
-  route laid single-load nets with detours of up to 4.5 times their length,
-  which took its worst path from -0.152 ns after the repair to -5.469 ns at
+  Every net is then routed again, globally afresh and then in detail. The
+  fresh global route takes more of each layer than the route stage's
+  (adjustments of 0.40 on Metal2, 0.15 on Metal3 and 0.05 above), because
+  with the route stage's it cleared its overflow at the weight table by
+  detours: run 17's round laid single-load nets up to 4.5 times their length
+  and its worst path fell from -0.152 ns after the repair to -5.469 ns at
   sign-off. Routing only the changed nets around the kept wires failed in
-  run 18's first tries: the router reads a kept wire at a macro pin as a
-  non-orthogonal step (DRT-1010, as in run 09), and with those nets routed
-  again too its first pass still reached 154,036 violations by 30% of the
-  die.
+  run 18: the router reads a kept wire at a macro pin as a non-orthogonal
+  step (DRT-1010, as in run 09), and with those nets routed again too its
+  first pass still reached 154,036 violations by 30% of the die. Keeping the
+  route stage's guides for the unchanged nets left 745 violations after 13
+  passes.
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed

@@ -112,6 +112,42 @@ written. Run 18 therefore has no final database and no sign-off, and the
 ECO of the flow is not yet one that both routes clean and keeps the nets'
 lengths.
 
+Fresh route with more of each layer
+-----------------------------------
+
+The overflow that the ECO's fresh global route clears lies where the route
+stage's global route was already full, so the same scratch route of the
+shift round's database (every wire removed) was repeated with smaller layer
+adjustments, that is with more of each layer given to the router:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Adjustments Metal2 / Metal3 / Metal4 / Metal5
+     - 0.50 / 0.25 / 0.10 / 0.10 (route stage)
+     - 0.45 / 0.20 / 0.10 / 0.10
+     - 0.40 / 0.15 / 0.05 / 0.05
+   * - Overflow after the extra iterations
+     - 0
+     - 0
+     - 0
+   * - Wire length (um)
+     - 4,842,806
+     - 4,799,952
+     - 4,702,017
+   * - ``_02004_`` wire capacitance
+     - 261.2 fF
+     - 35.9 fF
+     - 42.5 fF
+   * - Setup on the global routes, WNS / TNS (ns)
+     - -8.631 / -
+     - -3.090 / -40.54
+     - -0.507 / -15.55
+
+The functional round now routes every net globally afresh with the last
+set (commit 38d33b7), and then in detail as in run 17.
+
 Trials for the next full run
 ----------------------------
 
