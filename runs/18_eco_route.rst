@@ -106,11 +106,8 @@ The first passes went as run 17's did, and then the count stayed high:
 After the ninth pass 611 of the 767 were Metal4 shorts. Where they lie has
 not been read yet. One candidate is the hold rounds' incremental global
 routes, which ended with congestion (GRT-0115 in both rounds) and gave
-their nets guides through the overflowing places. The try was left running at the lowest priority while
-the release below ran, and it had not finished when this record was
-written. Run 18 therefore has no final database and no sign-off, and the
-ECO of the flow is not yet one that both routes clean and keeps the nets'
-lengths.
+their nets guides through the overflowing places. The try was stopped
+after its thirteenth pass (745) to make room for the fifth.
 
 Fresh route with more of each layer
 -----------------------------------
@@ -146,7 +143,24 @@ adjustments, that is with more of each layer given to the router:
      - -0.507 / -15.55
 
 The functional round now routes every net globally afresh with the last
-set (commit 38d33b7), and then in detail as in run 17.
+set (commit 38d33b7), and then in detail as in run 17. Run 18's fifth try
+ran it on run 17's shift-round database (CPUs 0 to 7), and run 19's ECO
+was started again with it on its own (CPUs 8 to 14). Their detailed routes
+begin with more violations than run 17's, as the guides leave less room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Detailed route
+     - Violations after each pass
+   * - Run 18's fifth try
+     - 26,625, 13,345, 12,747, 3,191 (running)
+   * - Run 19's ECO
+     - 27,141, 13,287, 12,122 (running)
+
+Neither had finished when the work stopped, so neither run has a final
+database or a sign-off, and whether the route settles is not known yet.
 
 Trials for the next full run
 ----------------------------
@@ -182,16 +196,18 @@ the interpolator's bank 0 partial products and from ``u_seq.weight_row[0]``
 into ``u_regs.weight``. The detailed route reached no violation after its
 eleventh pass and three antenna rounds (0 after each).
 
-Its ECO uses the same functional round as run 18's fourth try, and it had
-not finished when the work stopped, so run 19 has no sign-off.
+Its ECO first ran the functional round of run 18's fourth try, which was
+stopped in its detailed route, and then the round of commit 38d33b7 (see
+above).
 
 Next
 ----
 
-- Relieve the routing around the weight table and bank 0's products, where
-  the ECO's global routes overflow, so that a fresh global route of the
-  ECO's database needs no rip-up there. The weight table's placement and
-  the hold rounds' buffers in that area are the first things to look at.
-- Then the ECO can keep its full reroute, which routes clean, and the
-  stagger and the hold misses can be judged on routes that the reroute did
-  not lengthen.
+- Let the ECO of commit 38d33b7 finish on run 17's and run 19's databases
+  and sign both off.
+- If its detailed route does not settle, relieve the routing around the
+  weight table and bank 0's products instead, where the ECO's global routes
+  overflow, so that the route stage's adjustments serve the ECO too. The
+  weight table's placement is the first thing to look at.
+- Judge the stagger and the hold misses on routes that the reroute did not
+  lengthen.

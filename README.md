@@ -35,10 +35,14 @@ sign-off: the ECO's functional round routed the block globally afresh, and
 that route laid single-load nets with detours of over four times their
 length. Three ways of keeping the routed nets' wires or guides failed to
 route clean (DRT-1010 at the macro pins, then 154,036 violations in the
-first pass, then 745 after thirteen passes), so no later run has a final
-database yet. Run 19 (commit ebd2010, with a tighter
-`scan_en` budget in the flow) routed clean with -0.588 ns on its global
-routes, and its ECO had not finished when the work stopped.
+first pass, then 745 after thirteen passes). The functional round now
+routes every net globally afresh with more of each layer (commit 38d33b7),
+which on a scratch route of run 17's ECO database kept those nets short and
+read -0.507 ns on the global routes against -8.631 ns. Run 19 (commit
+ebd2010, with a tighter `scan_en` budget in the flow) routed clean with
+-0.588 ns on its global routes. The ECO of commit 38d33b7 was running on
+run 17's database (run 18's fifth try) and on run 19's when the work
+stopped, so no run after run 17 has a final database yet.
 
 Slack and electrical stay open in `signoff/pending`, with the stagger and
 the scan-enable timing of the project's own checks, which fail at the slow
