@@ -215,17 +215,17 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 851,487
    * - 18
-     - run 17's routed database, ECO at 30c9d2a to 07a051d
-     - ECO, four tries, no final database
+     - run 17's routed database, ECO at 30c9d2a to 38d33b7
+     - ECO, five tries, no final database (the fifth was in its detailed route when the work stopped)
      - -0.828 (extracted, shift round's output)
      - -5.0
      - -
      - -
-     - 745 after the 13th pass
+     - fourth try 745 after the 13th pass
      - -
    * - 19
-     - ebd2010, ECO script of 07a051d
-     - ECO, not finished when the work stopped
+     - ebd2010, ECO at 38d33b7
+     - ECO, in its detailed route when the work stopped
      - -0.588 (global routes)
      - -17.20
      - -
