@@ -155,12 +155,15 @@ begin with more violations than run 17's, as the guides leave less room:
    * - Detailed route
      - Violations after each pass
    * - Run 18's fifth try
-     - 26,625, 13,345, 12,747, 3,191 (running)
+     - 26,625, 13,345, 12,747, 3,191, 2,052, 1,608, 1,403, 1,266, 1,102 (running when the work stopped)
    * - Run 19's ECO
-     - 27,141, 13,287, 12,122 (running)
+     - 27,141, 13,287, 12,122, 2,677, 1,700, 1,392, 1,319 (running when the work stopped)
 
 Neither had finished when the work stopped, so neither run has a final
-database or a sign-off, and whether the route settles is not known yet.
+database or a sign-off. After nine passes the fifth try stood at 1,102
+violations, against 767 for the fourth try and 45 for run 17's ECO, so the
+smaller adjustments keep the nets short on the global routes but leave the
+detailed route with about as much to clear as the database guides did.
 
 Trials for the next full run
 ----------------------------

@@ -42,7 +42,8 @@ read -0.507 ns on the global routes against -8.631 ns. Run 19 (commit
 ebd2010, with a tighter `scan_en` budget in the flow) routed clean with
 -0.588 ns on its global routes. The ECO of commit 38d33b7 was running on
 run 17's database (run 18's fifth try) and on run 19's when the work
-stopped, so no run after run 17 has a final database yet.
+stopped, its detailed routes at 1,102 and 1,319 violations after nine and
+seven passes, so no run after run 17 has a final database yet.
 
 Slack and electrical stay open in `signoff/pending`, with the stagger and
 the scan-enable timing of the project's own checks, which fail at the slow
