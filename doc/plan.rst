@@ -405,7 +405,8 @@ macro faces a channel of logic and no vertical route crosses a macro.
   step (DRT-1010, as in run 09), and with those nets routed again too its
   first pass still reached 154,036 violations by 30% of the die. Keeping the
   route stage's guides for the unchanged nets left 745 violations after 13
-  passes.
+  passes. No final database has been made with the smaller adjustments yet
+  (run 18's fifth try stood at 1,102 violations after nine passes).
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed
