@@ -1,4 +1,5 @@
 set mode $::env(ECO_MODE)
+set stage $::env(ECO_STAGE)
 
 # LOAD
 define_corners {*}$::env(CORNERS)
@@ -38,16 +39,19 @@ remove_fillers
 
 # PARASITICS
 # Extracted from the routed wires. The one rule file serves both corners, as
-# in the flow's final report.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# in the flow's final report. Ahead of detailed routing the rounds repair on
+# the global routes.
+if {$stage eq "route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # REPAIR
 # Each cell's master, orientation, place and the net on each pin, to find
@@ -68,51 +72,22 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching port and the logic. The
-# flow's port buffering passes over ports that meet only gates under case
-# analysis in the flow's constraints: scan_in and scan_out at their test-mode
-# gates, and core_clk at the clock muxes.
-if {$mode eq "func"} {
-  set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "test_mode"} {
-      continue
-    }
-    set cells [lmap iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      expr {[$master getName] eq "sg13g2_antennanp" ? [continue] : [$master getName]}
-    }]
-    if {![llength $cells] || ([llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]])} {
-      continue
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] -buffer_name port_buffer
-    incr port_buffers
-  }
-  puts "ECO $mode: $port_buffers port buffers"
-}
-
 # The resizer estimates the nets that it changes only from its own
 # parasitics, and with the extracted ones alone it gave every new net no wire
 # at all (EST-0027): run 13c's functional round reported -0.952 ns and
 # sign-off -1.897 ns. The hold rounds therefore estimate from the global
 # routes. On run 13c's routed database they read -1.437 ns against -1.369 ns
 # extracted, where placement parasitics read -0.978 ns.
-# The functional round stays on the extracted parasitics. In run 17 its
-# estimate from the global routes read -5.496 ns against -0.828 ns extracted
-# (-3.637 ns after a full global route), and repair_design then stopped on a
-# net whose global route reached one of its two pins (RSZ-0074). A port
-# buffer inserted with the global routes as the source was also legalized by a
-# detailed placer not yet set up (signal 8 in dpl::Opendp::pointOffMacro).
-if {$mode ne "func"} {
+# After detailed routing the functional round stays on the extracted
+# parasitics. In run 17 its estimate from the global routes read -5.496 ns
+# against -0.828 ns extracted (-3.637 ns after a full global route), and
+# repair_design then stopped on a net whose global route reached one of its
+# two pins (RSZ-0074). Ahead of detailed routing the global routes are the
+# only parasitics there are.
+if {$mode ne "func" || $stage eq "grt"} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 
 # Where the repair splits a net, the new nets have no extracted parasitics.
@@ -169,15 +144,23 @@ dict for {name state} $before {
     }
   }
 }
-# The functional round routes every signal net again, globally afresh and
-# then in detail. Routing only the changed nets in detail, around the wires
-# that stay, did not serve (run 18). The router read a kept wire at a macro
-# pin as a non-orthogonal step at the pin edge and stopped (DRT-1010 on 28
-# nets, as in run 09), and with those nets and the ports routed again as well
-# its first pass still reached 154,036 violations by 30% of the die. With
-# every net unwired but the route stage's guides kept, the detailed route
-# stood at 745 violations after 13 passes.
-if {$mode eq "func"} {
+# After detailed routing the functional round routes every signal net again,
+# globally afresh and then in detail, once any round has changed a net.
+# Routing only the changed nets in detail, around the wires that stay, did
+# not serve (run 18). The router read a kept wire at a macro pin as a
+# non-orthogonal step at the pin edge and stopped (DRT-1010 on 28 nets, as in
+# run 09), and with those nets and the ports routed again as well its first
+# pass still reached 154,036 violations by 30% of the die. With every net
+# unwired but the route stage's guides kept, the detailed route stood at 745
+# violations after 13 passes.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+set reroute [expr {$stage eq "route" && $mode eq "func" && ([dict size $touched] || $unrouted)}]
+if {$reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
@@ -192,31 +175,28 @@ dict for {name net} $touched {
     incr unwired
   }
 }
-puts "ECO $mode: [dict size $touched] nets to route, $unwired of them unwired here"
+puts "ECO $stage $mode: [dict size $touched] nets to route, $unwired of them unwired here, $unrouted unrouted before"
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
 
-# The fresh global route takes more of each layer than the route stage's.
-# With the route stage's adjustments it cleared its overflow at the weight
-# table by detours, which lengthened single-load nets up to 4.5 times
-# (_36394_ from 600 um to 2,242 um) and took run 17's worst path from
-# -0.152 ns after the repair to -5.469 ns at sign-off. On run 17's shift-round
-# database these adjustments gave _02004_ 43 fF against 261 fF, and setup on
-# the global routes -0.507 ns against -8.631 ns, with no overflow left.
-if {$mode eq "func"} {
-  set_global_routing_layer_adjustment Metal2 0.40
-  set_global_routing_layer_adjustment Metal3 0.15
-  set_global_routing_layer_adjustment Metal4 0.05
-  set_global_routing_layer_adjustment Metal5 0.05
+# The fresh route takes the route stage's layer adjustments. On run 17's
+# placement it cleared its overflow at the weight table by detours of up to
+# 4.5 times a net's length (run 18), which the repairs ahead of detailed
+# routing now leave no reason to reroute for.
+if {$reroute} {
+  source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
 }
 global_connect
 
 # ROUTE
 # The capture and shift rounds only prepare, and the functional round routes
-# what all three left unwired. Fill goes in last, so that antenna diodes can still be placed.
-if {$mode eq "func"} {
+# what all three left unwired. Fill goes in last, so that antenna diodes can
+# still be placed.
+if {$reroute} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
@@ -226,6 +206,8 @@ if {$mode eq "func"} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+if {$stage eq "route" && $mode eq "func"} {
   source $::env(FLOW_SCRIPTS)/fill.tcl
   global_connect
 }

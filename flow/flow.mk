@@ -106,7 +106,7 @@ cts: $(call stage_reports,4_cts) $(FLOW_REPORTS)/4_cts.png
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constraints/flow.sdc \
     $(addprefix $(FLOW_DIR)/,pre_cts.tcl scan_groups.tcl scan_stitch.tcl clock_gate_split.tcl \
-      clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl channel_mouths.tcl) \
+      clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl port_buffers.tcl channel_mouths.tcl) \
     $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $@
 	$(ORFS) do-4_1_cts
@@ -116,9 +116,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constrain
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb $(call stage_reports,5_1_grt)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/global_route.tcl
-	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# The repairs on the global routes run as the ECO's rounds, each in a
+# session of its own, ahead of the one detailed route.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_DIR)/,fastroute.tcl global_route.tcl eco.tcl) \
+    $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
+	rm -f $(FLOW_RESULTS)/5_1_*.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_0_grt
+	test -f $(FLOW_RESULTS)/5_1_0_grt.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_1_grt_capture ECO_STAGE=grt ECO_MODE=capture ECO_INPUT=5_1_0_grt ECO_OUTPUT=5_1_1_grt_capture
+	test -f $(FLOW_RESULTS)/5_1_1_grt_capture.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_2_grt_shift ECO_STAGE=grt ECO_MODE=shift ECO_INPUT=5_1_1_grt_capture ECO_OUTPUT=5_1_2_grt_shift
+	test -f $(FLOW_RESULTS)/5_1_2_grt_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_3_grt_func ECO_STAGE=grt ECO_MODE=func ECO_INPUT=5_1_2_grt_shift ECO_OUTPUT=5_1_grt
 	test -f $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -127,20 +138,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # FINAL DATABASE AND GDS
 final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)/6_final.png
 
-# The last fixes are an ECO on the routed database, in three rounds: hold in
-# capture, hold in shift, then setup and hold in func, with one detailed route
-# for all three.
+# The last fixes are an ECO on the routed database, in the same three rounds:
+# hold in capture, hold in shift, then setup and hold in func, with one
+# detailed route for all three where any round changed the netlist.
 # Its result takes the place of the fill stage's database.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fill.tcl \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $(FLOW_RESULTS)/5_4_eco_capture.odb $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/6_1_fill.odb $@
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_capture ECO_MODE=capture ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_capture
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_capture
 	test -f $(FLOW_RESULTS)/5_4_eco_capture.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_capture ECO_OUTPUT=5_5_eco_shift
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ECO_STAGE=route ECO_MODE=shift ECO_INPUT=5_4_eco_capture ECO_OUTPUT=5_5_eco_shift
 	test -f $(FLOW_RESULTS)/5_5_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_func ECO_MODE=func ECO_INPUT=5_5_eco_shift ECO_OUTPUT=6_1_fill
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_func ECO_STAGE=route ECO_MODE=func ECO_INPUT=5_5_eco_shift ECO_OUTPUT=6_1_fill
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $@

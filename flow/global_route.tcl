@@ -37,5 +37,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 
 write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_0_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -22,6 +22,11 @@ set_propagated_clock [all_clocks]
 # sym_valid lost 0.28 ns of its 2.9 ns functional budget at the input clock
 # gate.
 set_false_path -hold -from [get_ports {sym_valid sym_first}]
+
+# The port buffers go in ahead of routing, so that the repairs on the global
+# routes and the one detailed route see them. Inserted after detailed routing
+# (runs 10 to 17) they took a reroute of the whole block.
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
