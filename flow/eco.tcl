@@ -176,17 +176,25 @@ dict for {name net} $touched {
   }
 }
 puts "ECO $stage $mode: [dict size $touched] nets to route, $unwired of them unwired here, $unrouted unrouted before"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
+# On the global routes read back from the database, the incremental route
+# can stop on a plain two-pin net (GRT-0183, heap underflow in the 3D maze
+# route, run 20's capture round). The block is then routed globally afresh.
+set incremental [expr {![catch {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
+} message]}]
+if {!$incremental} {
+  utl::warn FLW 940 "Incremental global route stopped ($message), routing afresh."
+}
 
 # The fresh route takes the route stage's layer adjustments. On run 17's
 # placement it cleared its overflow at the weight table by detours of up to
 # 4.5 times a net's length (run 18), which the repairs ahead of detailed
 # routing now leave no reason to reroute for.
-if {$reroute} {
+if {$reroute || !$incremental} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_${mode}_full.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
 }
