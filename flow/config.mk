@@ -47,6 +47,7 @@ export CORE_AREA = 10.08 11.34 2542.56 1277.64
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl

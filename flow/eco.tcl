@@ -9,7 +9,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -38,17 +38,12 @@ set_propagated_clock [all_clocks]
 remove_fillers
 
 # PARASITICS
-# Extracted from the routed wires. The one rule file serves both corners, as
-# in the flow's final report. Ahead of detailed routing the rounds repair on
-# the global routes.
+# After detailed routing the rounds read the routed wires' extraction. Ahead
+# of global routing the capture and shift rounds repair hold on placement
+# parasitics, and the functional round then runs in the global-route stage.
 if {$stage eq "route"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  set ::extract_stem $::env(ECO_OUTPUT)
+  source $::env(FLOW_SCRIPTS)/extract.tcl
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
@@ -69,7 +64,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-global_route -start_incremental
+if {$stage eq "route"} {
+  global_route -start_incremental
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The resizer estimates the nets that it changes only from its own
@@ -78,28 +75,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # sign-off -1.897 ns. The hold rounds therefore estimate from the global
 # routes. On run 13c's routed database they read -1.437 ns against -1.369 ns
 # extracted, where placement parasitics read -0.978 ns.
-# After detailed routing the functional round stays on the extracted
-# parasitics. In run 17 its estimate from the global routes read -5.496 ns
-# against -0.828 ns extracted (-3.637 ns after a full global route), and
-# repair_design then stopped on a net whose global route reached one of its
-# two pins (RSZ-0074). Ahead of detailed routing the global routes are the
-# only parasitics there are.
-if {$mode ne "func" || $stage eq "grt"} {
+# The functional round stays on the extracted parasitics. In run 17 its
+# estimate from the global routes read -5.496 ns against -0.828 ns extracted
+# (-3.637 ns after a full global route), and repair_design then stopped on a
+# net whose global route reached one of its two pins (RSZ-0074).
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} elseif {$mode ne "func"} {
   estimate_parasitics -global_routing
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
 }
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
-# Where the repair splits a net, the new nets have no extracted parasitics.
-# In run 10 this repair put a sg13g2_buf_1 on bank 0's write data, which then
-# drove the channel at 0.92 ns of slew in the flow's own extraction and
-# 1.01 ns in sign-off's (limit 0.595 ns). The smallest buffer is therefore
-# kept out of these repairs, and design rules are repaired with a margin.
 if {$mode eq "func"} {
-  set_dont_use [get_lib_cells */sg13g2_buf_1]
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -setup -repair_tns 100 -max_buffer_percent 2 -verbose
-  unset_dont_use [get_lib_cells */sg13g2_buf_1]
+  source $::env(FLOW_SCRIPTS)/repair_func.tcl
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -176,13 +165,16 @@ dict for {name net} $touched {
   }
 }
 puts "ECO $stage $mode: [dict size $touched] nets to route, $unwired of them unwired here, $unrouted unrouted before"
-# On the global routes read back from the database, the incremental route
-# can stop on a plain two-pin net (GRT-0183, heap underflow in the 3D maze
-# route, run 20's capture round). The block is then routed globally afresh.
-set incremental [expr {![catch {
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
-} message]}]
+# On global routes read back from a database, the incremental route can stop
+# on a plain two-pin net (GRT-0183, heap underflow in the 3D maze route, run
+# 20). The block is then routed globally afresh.
+set incremental 1
+if {$stage eq "route"} {
+  set incremental [expr {![catch {
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
+  } message]}]
+}
 if {!$incremental} {
   utl::warn FLW 940 "Incremental global route stopped ($message), routing afresh."
 }

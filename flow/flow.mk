@@ -15,7 +15,7 @@ ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLO
   OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
 
 RTL_FILES = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
-SETTINGS = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_PROJECT)/constraints/,flow.sdc func.sdc)
+SETTINGS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/layer_rc.tcl $(addprefix $(FLOW_PROJECT)/constraints/,flow.sdc func.sdc)
 
 # Units counted alone, one lane each
 COUNTED_MODULES = vpc_interp vpc_cmac
@@ -102,34 +102,29 @@ $(foreach stage,4_cts 5_1_grt 6_final,$(eval $(call stage_report,$(stage))))
 stage_reports = $(foreach mode,func shift,$(FLOW_REPORTS)/$(1)_timing_$(mode).txt)
 
 # CLOCK TREE
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
+
 cts: $(call stage_reports,4_cts) $(FLOW_REPORTS)/4_cts.png
 
+# Hold is repaired once more after the tree's own repair, in a session for
+# each mode's constraints: shift, then capture.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constraints/flow.sdc \
     $(addprefix $(FLOW_DIR)/,pre_cts.tcl scan_groups.tcl scan_stitch.tcl clock_gate_split.tcl \
-      clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl port_buffers.tcl channel_mouths.tcl) \
-    $(FLOW_PROJECT)/constraints/shift.sdc
-	rm -f $@
+      clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl port_buffers.tcl channel_mouths.tcl eco.tcl) \
+    $(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_PROJECT)/constraints/capture.sdc
+	rm -f $@ $(FLOW_RESULTS)/4_2_shift_hold.odb
 	$(ORFS) do-4_1_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $(FLOW_RESULTS)/4_2_shift_hold.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=4_3_capture_hold ECO_STAGE=place ECO_MODE=capture ECO_INPUT=4_2_shift_hold ECO_OUTPUT=4_cts
 	test -f $@
 
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb $(call stage_reports,5_1_grt)
 
-# The repairs on the global routes run as the ECO's rounds, each in a
-# session of its own, ahead of the one detailed route.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
-
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_DIR)/,fastroute.tcl global_route.tcl eco.tcl) \
-    $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
-	rm -f $(FLOW_RESULTS)/5_1_*.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_0_grt
-	test -f $(FLOW_RESULTS)/5_1_0_grt.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_1_grt_capture ECO_STAGE=grt ECO_MODE=capture ECO_INPUT=5_1_0_grt ECO_OUTPUT=5_1_1_grt_capture
-	test -f $(FLOW_RESULTS)/5_1_1_grt_capture.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_2_grt_shift ECO_STAGE=grt ECO_MODE=shift ECO_INPUT=5_1_1_grt_capture ECO_OUTPUT=5_1_2_grt_shift
-	test -f $(FLOW_RESULTS)/5_1_2_grt_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_1_3_grt_func ECO_STAGE=grt ECO_MODE=func ECO_INPUT=5_1_2_grt_shift ECO_OUTPUT=5_1_grt
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_DIR)/,fastroute.tcl global_route.tcl repair_func.tcl)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -143,7 +138,7 @@ final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)
 # detailed route for all three where any round changed the netlist.
 # Its result takes the place of the fill stage's database.
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fill.tcl \
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl) \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $(FLOW_RESULTS)/5_4_eco_capture.odb $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/6_1_fill.odb $@
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_capture

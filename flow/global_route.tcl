@@ -7,7 +7,8 @@ load_design 4_cts.odb 4_cts.sdc
 # from. Here the route always ends with a database and its congestion report,
 # and the overflow is judged from the report.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
-file delete -force $congestion_report
+set repair_report $::env(REPORTS_DIR)/congestion_repair.rpt
+file delete -force $congestion_report $repair_report
 pin_access
 global_route -congestion_report_file $congestion_report -congestion_iterations 50 \
   -congestion_report_iter_step 10 -verbose -allow_congestion
@@ -16,6 +17,23 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+# Setup, design rules and functional hold are repaired here on the live
+# global routes, ahead of the one detailed route. Hold in capture and shift
+# was repaired at the tree stage, each on its own constraints.
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/repair_func.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $repair_report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # ANTENNAS
 # Diodes go in here, ahead of detailed routing. Placed after it, on run 08,
@@ -26,8 +44,8 @@ estimate_parasitics -global_routing
 # With overflow left, the repair's incremental reroute after its first 337
 # diodes had not ended after 30 minutes (run 15b, 55 overflows), so the
 # diodes are then left to the detailed-route stage.
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  utl::warn FLW 930 "Global route ends with overflow, see $congestion_report."
+if {[file exists $repair_report] && [file size $repair_report] > 0} {
+  utl::warn FLW 930 "Global route ends with overflow, see $repair_report."
   utl::warn FLW 932 "Antenna repair left to the detailed-route stage."
 } elseif {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
   utl::warn FLW 931 "Antenna repair after global route stopped: $message"
@@ -37,5 +55,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 
 write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_0_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -10,7 +10,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
 # A warning while the constraints are read means that a name matched nothing
 # or a command was refused, and either stops the flow.

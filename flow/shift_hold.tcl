@@ -6,7 +6,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
 # SHIFT HOLD
 # The tree's own repair runs on the functional constraints. In shift the scan
@@ -41,4 +41,4 @@ check_placement -verbose
 # placement's mouth buffers, so chain links and repaired nets between two
 # channels are taken through the mouths as well.
 source $::env(FLOW_SCRIPTS)/channel_mouths.tcl
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb
