@@ -26,9 +26,15 @@ set_load 0.010 [all_outputs]
 # CORE AND APB CROSSINGS
 # The APB handshake passes through two-flop synchronizers, and its address and
 # data are held until the synchronized request is seen. Each crossing is
-# therefore bounded by one core clock period instead of being timed against an
-# edge, and hold between the asynchronous clocks is not checked.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# therefore bounded instead of being timed against an edge, and hold between
+# the asynchronous clocks is not checked.
+# The held request (u_apb.held_*) is loaded on the APB edge that raises
+# request_level, and the first core register to use it (request_valid's
+# decode into row_write and response_rdata) samples three core edges after
+# the synchronizer's first, so it has at least three core periods. The bound
+# is two, which leaves a period for the synchronizer to resolve. Run 19's
+# sign-off found 121 of its 190 setup misses on these paths at one period.
+set_max_delay 14.5454 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
