@@ -21,16 +21,23 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR
-# Setup, design rules and functional hold are repaired here on the live
-# global routes, ahead of the one detailed route. Hold in capture and shift
-# was repaired at the tree stage, each on its own constraints.
+# Design rules and functional hold are repaired here on the global routes,
+# ahead of the one detailed route, and setup by sizing alone. Hold in capture
+# and shift was repaired at the tree stage, each on its own constraints.
+# On run 20's placement the repair with buffers inserted 293 of them around
+# the weight table, where the routes are full, and after it the incremental
+# route laid _01814_ (250 um between its two pins) along 3.9 mm of guides
+# (-7.635 ns). A fresh route of the same placement read -2.855 ns, so the
+# block is routed afresh after the repair.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+set ::setup_repair_args -skip_buffering
 source $::env(FLOW_SCRIPTS)/repair_func.tcl
+set ::setup_repair_args {}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $repair_report
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $repair_report -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

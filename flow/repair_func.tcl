@@ -5,5 +5,8 @@
 # kept out of these repairs, and design rules are repaired with a margin.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -repair_tns 100 -max_buffer_percent 2 -verbose
+if {![info exists ::setup_repair_args]} {
+  set ::setup_repair_args {}
+}
+repair_timing -setup -repair_tns 100 -max_buffer_percent 2 -verbose {*}$::setup_repair_args
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
