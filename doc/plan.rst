@@ -380,33 +380,41 @@ macro faces a channel of logic and no vertical route crosses a macro.
   again, as the anchor write data did, has its outside loads taken from
   above the entry, so each channel's mouth is crossed once. Clock nets get
   the same treatment after the tree is built, ahead of its balancing.
-- Placement is timing-driven at a target density of 0.68, and the flow has
-  no repair at global route. At 0.50 the placer spread the cells evenly over
-  the free core and pulled the interpolator's multipliers into the band over
-  the west anchor column (run 15b). At 0.68 the datapath stays in the centre
-  column, and global-route TNS fell from -30.66 to -15.20 ns with no
-  overflow left (run 17).
-- The last setup and hold fixes are an ECO on the routed database, in three
-  rounds (hold in capture, hold in shift, then setup and hold in func). The
-  hold rounds' resizer estimates the nets from the global routes, because
-  with the extracted parasitics alone it gave every net that it changed no
-  wire (EST-0027). The functional round repairs on the extracted
-  parasitics, since its estimate from the global routes read 4.7 ns worse
-  than extraction and the resizer then stopped on it (RSZ-0074, run 17). It
-  also buffers every port that switches and still meets logic directly.
-  Every net is then routed again, globally afresh and then in detail. The
-  fresh global route takes more of each layer than the route stage's
-  (adjustments of 0.40 on Metal2, 0.15 on Metal3 and 0.05 above), because
-  with the route stage's it cleared its overflow at the weight table by
-  detours: run 17's round laid single-load nets up to 4.5 times their length
-  and its worst path fell from -0.152 ns after the repair to -5.469 ns at
-  sign-off. Routing only the changed nets around the kept wires failed in
-  run 18: the router reads a kept wire at a macro pin as a non-orthogonal
+- Placement is timing-driven at a target density of 0.68. At 0.50 the placer
+  spread the cells evenly over the free core and pulled the interpolator's
+  multipliers into the band over the west anchor column (run 15b). At 0.68
+  the datapath stays in the centre column, and global-route TNS fell from
+  -30.66 to -15.20 ns with no overflow left (run 17).
+- Every stage estimates wires with capacitances fitted to sign-off's
+  extraction (``flow/layer_rc.tcl``). The platform's values put Metal5 at
+  0.086 fF/um against 0.179 fF/um extracted, so long nets on Metal5 were
+  estimated at half their load, and run 19's route stage read -0.552 ns on
+  its global routes where sign-off read -2.324 ns. With the fitted values
+  and sign-off's corner factors (1.12 at slow, 0.88 at fast) the same global
+  routes read -2.034 ns, and the flow's own extraction of the routed block
+  equals sign-off's (-2.324 ns, TNS -144.21 ns, hold -0.035 ns at fast).
+- Hold in shift and in capture is repaired after the tree, each in a session
+  with its own constraints, and the ports that still meet logic directly get
+  a buffer there. Design rules, functional hold and setup (by sizing alone)
+  are repaired on the global routes, and the block is then routed globally
+  afresh. Buffers inserted there went in around the weight table, where the
+  routes are full, and the incremental route that followed laid a two-pin
+  net of 250 um along 3.9 mm of guides (run 20, -7.635 ns).
+- The last fixes are an ECO on the routed database, in three rounds (hold in
+  capture, hold in shift, then setup and hold in func) on extracted
+  parasitics. The hold rounds' resizer estimates the nets that it changes
+  from the global routes, because with the extracted parasitics alone it
+  gave them no wire (EST-0027). Where a round changed a net, every net is
+  routed again, globally afresh with the route stage's layer adjustments and
+  then in detail. Routing only the changed nets around the kept wires failed
+  in run 18: the router reads a kept wire at a macro pin as a non-orthogonal
   step (DRT-1010, as in run 09), and with those nets routed again too its
   first pass still reached 154,036 violations by 30% of the die. Keeping the
   route stage's guides for the unchanged nets left 745 violations after 13
-  passes. No final database has been made with the smaller adjustments yet
-  (run 18's fifth try stood at 1,102 violations after nine passes).
+  passes. The fresh route clears its overflow at the weight table by
+  detours, which took run 17's worst path from -0.152 ns after the repair to
+  -5.469 ns at sign-off, so the repairs ahead of detailed routing are meant
+  to leave this ECO little or nothing to change.
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed
@@ -623,9 +631,9 @@ script (link order, lengths, chain ends and a shift simulation of an
 alternating pattern through all sixteen chains). The clock-tree stage adds a
 capture hold run with the four scan clocks aligned, 0.15 ns of skew between
 them and the D-pin hold checks on, at the slow and fast corners. Its misses
-are repaired in the ECO on the routed database, with the scan clocks given
-the core clock's period there so that the hold buffers keep functional
-setup.
+are repaired after the tree and again in the ECO on the routed database,
+with the scan clocks given the core clock's period so that the hold buffers
+keep functional setup.
 
 RTL freeze
 ----------
