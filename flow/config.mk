@@ -68,8 +68,12 @@ export MAX_ROUTING_LAYER = Metal5
 # database with ideal clocks, setup read -1.712 ns at 0.50, -0.833 ns at 0.60
 # and -1.090 ns at 0.68, and on global routes -2.179, -1.597 and -1.492 ns
 # (TNS -133.3, -88.3 and -82.2 ns), none with overflow.
+# With the fitted wire parasitics the repairs after placement and the tree
+# add more cells at the weight table, and at 0.68 the global route then
+# ended with 91 overflowing GCells there and -7.452 ns (run 21). At 0.62 it
+# ended with none and -1.721 ns before its repair (run 22).
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.62
 
 # Each macro channel is fenced for global placement and holds its own bank's
 # or symbol pair's logic only, and the rest of the logic is kept out of the
