@@ -281,6 +281,13 @@ There are two sign-off modes.
 Capture uses four aligned clock pulses and is not a sign-off mode. Its hold
 risk is covered by a separate run (see Checks).
 
+The crossings between ``core_clk`` and ``apb_clk`` are bounded by maximum
+delays and carry no hold check. The held APB request is first used three core
+edges after the request synchronizer's first stage, so the bound from
+``apb_clk`` to ``core_clk`` is two core periods (14.55 ns), which leaves one
+period for the synchronizer to resolve. The response side is bounded by one
+core period.
+
 In ``shift`` the timer's default relation from an earlier group g to a later
 group h is a setup check 1.25(h-g) ns after launch. That edge is wrong, because
 group h must sample the value of the previous shift cycle. The shift SDC
