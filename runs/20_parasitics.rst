@@ -185,3 +185,85 @@ first multiplier stage (28 from the transport registers, 6 from
 ``u_interp.tap_weights``), its second stage (9), ``u_seq.weight_row`` into
 ``u_regs.weight`` (6) and ``u_interp.interpolated`` (4). The first stage is
 a 16x9 product in one cycle, about 7 ns of logic at the slow corner.
+
+Run 22b: run 22's route stage signed off
+----------------------------------------
+
+Run 22's detailed route ended with no violation after its antenna rounds.
+Its ``5_route.odb`` was taken as the final database, as for run 19b, in a
+checkout of commit 8299095 (whose flow files equal run 22's but for a
+comment), through ``make final``, the sign-off command and the project's
+checks:
+
+::
+
+   SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks,
+   record; open: slack, electrical
+   fail setup/func/slow_1p08V_125C: -1.5524 ns (at least 0),
+        u_interp.tap_weights[12]$_DFF_P_/Q to
+        u_interp.g_part[0].g_bank[0].partial_low[21]$_DFF_P_/D;
+        29 of 14340 endpoints miss, by 8.939 ns in all
+   fail hold/shift/fast_1p32V_m40C: -0.025446 ns, pt_in[29] to
+        u_pass.stage1[29]$_DFF_P_/D; 3 of 12047 endpoints miss
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst _59280_/B 2.806 ns
+        (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst
+        u_interp.g_part[0].g_bank[0].product[8]$_DFF_P_/Q 434.3 fF
+   fail slew/func/typ_1p20V_25C (clocks): 229.45 ps (at most 150),
+        u_anchor.macro_addr[14]$_DFF_P_/CLK; 2 of 5227 pins over
+
+The record fails because ``runs/signoff.csv`` still holds run 17's figures
+(setup, power, the crossings' bound). DRC, LVS, antennas, IR (0.70%),
+crossings, equivalence and the gate-level bench pass, and every port is
+buffered. The flow's own extraction in the final report read the same
+-1.552 ns and TNS -8.939 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 17 (release 1.0)
+     - Run 19b
+     - Run 22b
+   * - Func setup WNS at slow (ns)
+     - -5.469
+     - -2.324
+     - -1.552
+   * - Endpoints missing setup
+     - 290
+     - 190
+     - 29
+   * - TNS (ns)
+     - -219.8
+     - -144.2
+     - -8.94
+   * - Worst hold (ns)
+     - -0.079
+     - -0.103 (shift)
+     - -0.025 (shift)
+   * - Slew and capacitance pins over
+     - 64 and 15
+     - 1 and 5
+     - 4 and 2
+   * - Ports without a buffer
+     - 0
+     - 22
+     - 0
+   * - Clock-pin slew at typical (ps)
+     - 139
+     - 168
+     - 229
+   * - Standard-cell area (um2)
+     - 851,487
+     - -
+     - 877,903
+   * - Power over the peak window (mW)
+     - 98.2
+     - 101.2
+     - 105.2
+
+The worst path ends on an ``xnor2_1`` that drives 92 fF to a buffer far from
+it, and its capture clock arrives 0.3 ns before its launch clock. The ECO's
+functional round on run 22's routed database repaired it to -0.806 ns on the
+extraction (36 cells resized, 40 buffers for design rules and 50 hold
+buffers over the three rounds) and then routed the block again.

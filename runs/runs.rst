@@ -241,6 +241,60 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 0
      - 851,487
+   * - 19b
+     - 0774f52 on run 19's routed database
+     - sign-off of the route stage without the ECO (SIGNOFF FAIL: clocks, record; open: slack, electrical)
+     - -2.324
+     - -144.2
+     - -0.035
+     - 0
+     - 0
+     - -
+   * - 20
+     - run 19's tree stage, 26e4a47 and 688a808
+     - global route with repairs (stopped: -7.635 after the incremental route)
+     - -1.643 before repair (global routes)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 21
+     - 3b2a3c8
+     - global route (stopped)
+     - -7.452 (global routes)
+     - -
+     - -
+     - 91
+     - -
+     - -
+   * - 22
+     - 3b2a3c8, density 0.62 (as 8299095)
+     - routed clean; ECO on the routed database rerouting the block
+     - -1.526 (global routes)
+     - -16.49
+     - -
+     - 0
+     - 0 (route stage)
+     - -
+   * - 22b
+     - 8299095 on run 22's routed database
+     - sign-off of the route stage without the ECO
+     - -1.552
+     - -8.94
+     - -0.025 (shift)
+     - 0
+     - 0
+     - AREA22B
+   * - 23
+     - run 22's tree stage, repair with buffers
+     - global route (stopped)
+     - -2.189 (global routes)
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -251,6 +305,8 @@ Records: ``01_first_synthesis.rst`` (the lane decision),
 from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
 13c), ``14_pipeline.rst`` (runs 14 to 15b), ``17_density.rst`` (runs 16 and
 17, the density trial and the ECO's functional round), ``18_eco_route.rst``
-(runs 18 and 19, the ECO's routing and two trials), ``release_1_0.rst``. ``test_work.rst`` records the macro
+(runs 18 and 19, the ECO's routing and two trials), ``release_1_0.rst``,
+``20_parasitics.rst`` (runs 19b to 23, the wire parasitics and the repairs
+ahead of detailed routing). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.
