@@ -285,7 +285,7 @@ area without macros. A dash means the stage was not reached.
      - -0.025 (shift)
      - 0
      - 0
-     - AREA22B
+     - 877,903
    * - 23
      - run 22's tree stage, repair with buffers
      - global route (stopped)

@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 17 (release 1.0)](runs/17_final.png)
+![vpc_slice routed, run 22 before its ECO (run 22b)](runs/22_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
