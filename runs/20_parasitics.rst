@@ -267,3 +267,31 @@ it, and its capture clock arrives 0.3 ns before its launch clock. The ECO's
 functional round on run 22's routed database repaired it to -0.806 ns on the
 extraction (36 cells resized, 40 buffers for design rules and 50 hold
 buffers over the three rounds) and then routed the block again.
+
+Not finished
+------------
+
+The ECO on run 22's routed database routed the block again with a fresh
+global route (no overflow, -1.537 ns on the global routes after its repair's
+-0.806 ns on the extraction), and its detailed route stood at 33 violations
+from its seventh to its ninth pass when this record was written, so ``make
+signoff`` at commit 8299095 has no final database yet and run 22b's figures
+are those of the route stage. Run 22b's stagger, scan-enable and
+capture-hold checks ran on its database, and its record check compares
+against run 17's figures in ``runs/signoff.csv``, which no ``--record`` run
+has replaced.
+
+Next
+----
+
+- The interpolator's first multiplier stage (a 16x9 product in one cycle)
+  is most of the setup misses at both densities. A three-way split of each
+  coefficient, with a three-term sum in the second stage, shortens it, but
+  adds 176 flops to groups 0 and 1 and needs the groups balanced again.
+- Relieve the routes at the weight table at density 0.68 rather than by
+  spreading the whole block, so that the interpolator's products stay
+  together.
+- Give the ECO's reroute a way to leave the unchanged nets' wires in place,
+  or keep its changes so few that the route stage's result stands.
+- Stagger at slow: the BIST compare registers of anchor banks 0 and 1 hang
+  on late leaves of group 0's tree.

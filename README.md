@@ -55,7 +55,7 @@ passes, and every other project check passes on run 22b.
 | Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 22b |
 | Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1296, 1277 flops (4.2% from their mean), chains 326 to 327, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 22b |
 | Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 22b |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: group 0 to group 1 1.132 ns apart (1.15 to 1.35 required), 40 clock pins more than 0.4 ns from their group's mean, worst +0.577 ns (weight-table rows 0 and 1 in group 0); fast passes (1.203 to 1.292 ns apart, every pin within 0.25 ns); APB 0.15 to 0.18 ns after group 3 at slow | `make stagger`, run 17 |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: group means met (1.259, 1.202 and 1.339 ns apart at nominal offsets), but 87 clock pins lie more than 0.4 ns from their group's mean, worst +0.523 ns (BIST compare registers of anchor banks 0 and 1, `u_mbist.anchor_compare[0..1]`, in group 0); fast passes (1.240 to 1.274 ns apart, every pin within 0.22 ns); APB 0.12 to 0.15 ns after group 3 at slow | `make stagger`, run 22b |
 | Scan enable | `scan_en` timed to every scan-enable pin in shift | not met at slow: the clock gates of group 0 miss setup by 0.093 ns (the weight table's gate copies); every flop meets (worst +0.437 ns); fast passes | `make scan-enable`, run 17 |
 | Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 17 |
 | Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 22b |
