@@ -287,7 +287,7 @@ Next
 - The interpolator's first multiplier stage (a 16x9 product in one cycle)
   is most of the setup misses at both densities. A three-way split of each
   coefficient, with a three-term sum in the second stage, shortens it, but
-  adds 176 flops to groups 0 and 1 and needs the groups balanced again.
+  adds about 176 flops, and the scan groups must stay within 5%.
 - Relieve the routes at the weight table at density 0.68 rather than by
   spreading the whole block, so that the interpolator's products stay
   together.
