@@ -274,10 +274,12 @@ Not finished
 The ECO on run 22's routed database routed the block again with a fresh
 global route (no overflow, -1.537 ns on the global routes after its repair's
 -0.806 ns on the extraction), and its detailed route stood at 33 violations
-from its seventh to its ninth pass when this record was written, so ``make
+from its seventh to its ninth pass and at 12 after its sixteenth when this
+record was written, so ``make
 signoff`` at commit 8299095 has no final database yet and run 22b's figures
-are those of the route stage. Run 22b's stagger, scan-enable and
-capture-hold checks ran on its database, and its record check compares
+are those of the route stage. Run 22b's stagger, scan-enable,
+capture-hold and power-average checks ran on its database (scan enable now
+passes at both corners, worst +1.993 ns), and its record check compares
 against run 17's figures in ``runs/signoff.csv``, which no ``--record`` run
 has replaced.
 

@@ -37,13 +37,16 @@ edges after the synchronizer's first. Run 22's global route ended with no
 overflow and its detailed route with no violation, and sign-off of that
 database read func setup -1.552 ns over 29 endpoints (run 17: -5.469 ns over
 290), no functional hold miss, and shift hold -0.025 ns at fast on three
-pass-through inputs. The ECO on run 22's routed database changed 50 nets and
-was routing the block again when this table was written, so `make signoff`
+pass-through inputs. The ECO on run 22's routed database resized 36 cells
+and added 90 buffers, and its detailed route of the whole block stood at 12
+violations after 16 passes when this table was written, so `make signoff`
 from a clean checkout has not yet given a final database at this commit.
 
 Slack, electrical and clocks stay open in `signoff/pending`, with the
-stagger of the project's own checks. Every other check of the command
-passes, and every other project check passes on run 22b.
+stagger of the project's own checks, which fails at slow on the spread of
+group 0's pins. Every other check of the command passes except the record
+(which still holds run 17's figures), and every other project check passes
+on run 22b, the scan-enable timing that failed on run 17 among them.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -56,15 +59,15 @@ passes, and every other project check passes on run 22b.
 | Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1296, 1277 flops (4.2% from their mean), chains 326 to 327, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 22b |
 | Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 22b |
 | Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: group means met (1.259, 1.202 and 1.339 ns apart at nominal offsets), but 87 clock pins lie more than 0.4 ns from their group's mean, worst +0.523 ns (BIST compare registers of anchor banks 0 and 1, `u_mbist.anchor_compare[0..1]`, in group 0); fast passes (1.240 to 1.274 ns apart, every pin within 0.22 ns); APB 0.12 to 0.15 ns after group 3 at slow | `make stagger`, run 22b |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | not met at slow: the clock gates of group 0 miss setup by 0.093 ns (the weight table's gate copies); every flop meets (worst +0.437 ns); fast passes | `make scan-enable`, run 17 |
-| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 17 |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.993 ns at slow (group 0's flops), clock gates +2.208 ns; hold +0.156 ns at fast | `make scan-enable`, run 22b |
+| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 22b |
 | Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 22b |
 | Static IR drop | 2% per rail at 1.25 x peak | functional 0.63% VDD, 0.70% VSS at 105.2 mW over the workload's peak window (limit 1.6%); shift 1.35% VDD, 1.36% VSS at 1.25 x 146.7 mW from the ten taps | sign-off, `make shift-ir`, run 22b |
 | Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | not met: clock-pin slew 229 ps at typical on two flops of `u_anchor.macro_addr`, every other clock pin within 150 ps; port-register skew within each clock's limit in both modes at every corner | sign-off, run 22b |
 | Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 4 pins over slew at slow (worst `_59280_/B`, 2.806 ns against 2.507), 2 over capacitance (worst `u_interp.g_part[0].g_bank[0].product[8]`, 434.3 fF against 300); fanout met; every switching port buffered (at the tree stage) | sign-off, run 22b |
 | Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 22b |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL (100% lines and branches), the gate-level bench passes on the final netlist (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 22b; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 98.2 mW over the peak window, 69.5 mW over the whole workload (71%) | `make power-average`, run 17 |
+| Power without the peak window | compared with the window's | 105.2 mW over the peak window, 75.8 mW over the whole workload (72%) | `make power-average`, run 22b |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 22b `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (record against run 17's figures); release 1.0 on run 17 | sign-off, run 22b |
 
 The RTL is frozen at commit bb7d0ea and changed three times since, at
