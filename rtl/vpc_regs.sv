@@ -39,9 +39,8 @@ module vpc_regs (
   input  logic [31:0] access_rdata,
 
   input  logic        weight_load,
-  input  logic [3:0]  weight_row,
-  input  logic [1:0]  weight_rotate,
-  input  logic [3:0]  weight_enable,
+  input  logic [15:0] weight_row_select,      // one-hot table row
+  input  logic [15:0] weight_tap_select,      // bank b takes tap t with bit 4b+t
   output logic [63:0] weight                  // bank b in [16b+15:16b]
 );
 
@@ -212,22 +211,21 @@ module vpc_regs (
 
   logic [63:0] row_weights;
 
-  assign row_weights = weight_table[weight_row];
+  always_comb begin
+    row_weights = 64'd0;
+    for (int row = 0; row < 16; row++) begin
+      row_weights = row_weights | (weight_table[row] & {64{weight_row_select[row]}});
+    end
+  end
 
   always_ff @(posedge weight_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] tap;
-      tap = 2'(bank) - weight_rotate;
-      if (weight_enable[bank]) begin
-        case (tap)
-          2'd0:    weight[16*bank +: 16] <= row_weights[15:0];
-          2'd1:    weight[16*bank +: 16] <= row_weights[31:16];
-          2'd2:    weight[16*bank +: 16] <= row_weights[47:32];
-          default: weight[16*bank +: 16] <= row_weights[63:48];
-        endcase
-      end else begin
-        weight[16*bank +: 16] <= 16'd0;
+      logic [15:0] bank_weight;
+      bank_weight = 16'd0;
+      for (int tap = 0; tap < 4; tap++) begin
+        bank_weight = bank_weight | (row_weights[16*tap +: 16] & {16{weight_tap_select[4*bank+tap]}});
       end
+      weight[16*bank +: 16] <= bank_weight;
     end
   end
 

@@ -19,10 +19,9 @@ module vpc_seq (
   output logic        transport_copy,
   output logic        transport_half,
   output logic [3:0]  bank_enable,
-  output logic [3:0]  weight_enable,
   output logic        weight_load,
-  output logic [3:0]  weight_row,
-  output logic [1:0]  weight_rotate,
+  output logic [15:0] weight_row_select,      // one-hot table row
+  output logic [15:0] weight_tap_select,      // bank b takes tap t with bit 4b+t
 
   output logic        weight_copy,
   output logic        interp_busy,
@@ -175,47 +174,60 @@ module vpc_seq (
   // Row and rotation are decoded from the tone a stage before the fetch, which keeps the
   // spacing decode out of the weight table read. The table is read in stage 2 and copied
   // into the interpolator in stage 3, so the long wires from the table to the centre have
-  // a cycle of their own.
+  // a cycle of their own. Row and tap leave here one-hot, so that each select bit drives
+  // a single AND-OR level of the table read instead of a tree of 2:1 muxes.
   logic [5:0] fetch_tone;
+  logic [3:0] fetch_row;
+  logic [1:0] fetch_rotate;
   logic [1:0] rotate;
   logic [1:0] transport_rotate;
 
   assign fetch_tone = tone_pipe[1][5:0];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (spacing)
       2'd1: begin
-        weight_row <= {fetch_tone[2:0], 1'b0};
-        rotate <= fetch_tone[4:3];
+        fetch_row = {fetch_tone[2:0], 1'b0};
+        fetch_rotate = fetch_tone[4:3];
       end
       2'd2: begin
-        weight_row <= fetch_tone[3:0];
-        rotate <= fetch_tone[5:4];
+        fetch_row = fetch_tone[3:0];
+        fetch_rotate = fetch_tone[5:4];
       end
       default: begin
-        weight_row <= {fetch_tone[1:0], 2'b00};
-        rotate <= fetch_tone[3:2];
+        fetch_row = {fetch_tone[1:0], 2'b00};
+        fetch_rotate = fetch_tone[3:2];
       end
     endcase
+  end
+
+  // Linear mode uses taps 1 and 2, so the banks holding taps 0 and 3 get no weight.
+  always_ff @(posedge clk) begin
+    rotate <= fetch_rotate;
+    for (int table_row = 0; table_row < 16; table_row++) begin
+      weight_row_select[table_row] <= fetch_row == 4'(table_row);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] weight_tap;
+      weight_tap = 2'(bank) - fetch_rotate;
+      for (int tap = 0; tap < 4; tap++) begin
+        weight_tap_select[4*bank+tap] <= weight_tap == 2'(tap) && (cubic || tap == 1 || tap == 2);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     transport_rotate <= rotate;
   end
 
-  // Linear mode uses taps 1 and 2, so the banks holding taps 0 and 3 keep their operands.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] weight_tap;
       logic [1:0] transport_tap;
-      weight_tap = 2'(bank) - rotate;
       transport_tap = 2'(bank) - transport_rotate;
-      weight_enable[bank] = cubic || weight_tap == 2'd1 || weight_tap == 2'd2;
       bank_enable[bank] = cubic || transport_tap == 2'd1 || transport_tap == 2'd2;
     end
   end
 
-  assign weight_rotate = rotate;
   assign weight_load = valid_pipe[2] && element_pipe[2] == 4'd0;
   assign weight_copy = valid_pipe[3] && element_pipe[3] == 4'd0;
   assign transport_valid = valid_pipe[3];

@@ -188,10 +188,9 @@ module vpc_slice (
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
   logic        weight_load;
-  logic [3:0]  weight_row;
-  logic [1:0]  weight_rotate;
+  logic [15:0] weight_row_select;
+  logic [15:0] weight_tap_select;
   logic [3:0]  bank_enable;
-  logic [3:0]  weight_enable;
   logic [63:0] weight;
 
   vpc_regs u_regs (
@@ -228,9 +227,8 @@ module vpc_slice (
     .access_wdata    (access_wdata),
     .access_rdata    (access_rdata),
     .weight_load     (weight_load),
-    .weight_row      (weight_row),
-    .weight_rotate   (weight_rotate),
-    .weight_enable   (weight_enable),
+    .weight_row_select (weight_row_select),
+    .weight_tap_select (weight_tap_select),
     .weight          (weight)
   );
 
@@ -271,10 +269,9 @@ module vpc_slice (
     .transport_copy  (transport_copy),
     .transport_half  (transport_half),
     .bank_enable     (bank_enable),
-    .weight_enable   (weight_enable),
     .weight_load     (weight_load),
-    .weight_row      (weight_row),
-    .weight_rotate   (weight_rotate),
+    .weight_row_select (weight_row_select),
+    .weight_tap_select (weight_tap_select),
     .weight_copy     (weight_copy),
     .interp_busy     (interp_busy),
     .cmac_busy       (cmac_busy),
