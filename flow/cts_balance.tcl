@@ -155,6 +155,73 @@ dict for {inst_name pins} $::clock_roots {
     puts "Clock pin $inst_name/$pin rejoined tree $root"
   }
 }
+
+# SINKS ON TRUNKS
+# The tree builder can hang a few clock pins straight on a trunk net, one that
+# also drives tree buffers of the next level. Two address flops of the anchor
+# macros sat 570 um down such a net with 229 ps of clock slew at the typical
+# corner (run 22b, sign-off allows 150 ps), so every such pin moves to the
+# nearest leaf net of its own tree that has room.
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match channel_mouth_* $name]
+    || [string match clock_spine_* $name]}]
+}
+
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trunk_moves 0
+dict for {root buffers} $leaves {
+  set trunks {}
+  set open_leaves {}
+  foreach leaf $buffers {
+    lassign $leaf buffer net
+    if {[drives_buffer $net]} {
+      lappend trunks $net
+    } elseif {[load_count $net] < 8} {
+      lappend open_leaves $leaf
+    }
+  }
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [tree_buffer $sink] || [string match clkload* [$sink getName]]} {
+        continue
+      }
+      set location [$sink getLocation]
+      set nearest ""
+      set distance 1e12
+      foreach leaf $open_leaves {
+        lassign $leaf buffer leaf_net
+        if {[load_count $leaf_net] >= 8} {
+          continue
+        }
+        lassign [$buffer getLocation] x y
+        set span [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+        if {$span < $distance} {
+          set nearest $leaf_net
+          set distance $span
+        }
+      }
+      if {$nearest eq ""} {
+        utl::error FLW 923 "No leaf of tree $root can take [$sink getName] from trunk [$net getName]"
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      incr trunk_moves
+      puts [format "Clock pin %s/%s moved from trunk %s to %s, %.0f um away" [$sink getName] \
+        [[$iterm getMTerm] getName] [$net getName] [$nearest getName] [expr {$distance / 1000.0}]]
+    }
+  }
+}
+puts "Clock pins moved from trunks to leaves: $trunk_moves"
 estimate_parasitics -placement
 
 set ::balance_buffers 0
