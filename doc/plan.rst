@@ -690,6 +690,16 @@ Changes since the freeze:
        logic) into ``u_cmac``, and -1.425 ns (flow's final report) from
        ``u_regs.weight`` over the wires from the table into the
        interpolator's partial products.
+   * - 7cf9788
+     - The sequencer registers the weight-table row as a one-hot select
+       (16 bits) and each bank's tap as a one-hot select with the linear-mode
+       enable folded in (16 bits), in place of the row number, rotation and
+       enables. The table read becomes one AND-OR level for each select. The
+       weights reach ``u_regs.weight`` in the same cycle as before. Group 2
+       gains 28 flops.
+     - Run 22b sign-off: 13 of the 29 func setup misses (worst -0.816 ns)
+       from ``u_seq.weight_row`` through five levels of buffers on the row
+       select, the 16:1 row mux and the 4:1 tap mux into ``u_regs.weight``.
 
 The outline and the supply taps are fixed with the RTL:
 
