@@ -535,6 +535,9 @@ The trees are built so that the same balance holds in both modes:
   that the sg13g2_slgcp_1 copies keep clock-pin slew within 0.15 ns at the
   typical corner. A clock mouth buffer whose loads reach over 100 um along
   its channel gets a second buffer at their centre.
+- A clock pin that the tree builder hangs on a trunk net, one that also
+  drives tree buffers of the next level, moves to the nearest leaf net of its
+  tree with room, because such a net can run for hundreds of microns.
 - After the tree, every clock pin is measured in shift from its own scan
   port. Late gates move one level up their tree, early pins get a delay
   buffer of their own, and a buffer chain at each mux brings the group means
