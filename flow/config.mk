@@ -84,15 +84,6 @@ export PLACE_DENSITY = 0.62
 # port buffers of scan_clk[2] and pt_in[99] while the fences held the wrong
 # address registers, and runs again since the fences are found by connection.
 export GPL_TIMING_DRIVEN = 1
-
-# The placer reweights timing-critical nets at two overflow points by
-# default, up to 1.9 times. That left the interpolator's first-stage output
-# registers 270 to 380 um from their own multiplier logic (runs 22 and 24),
-# the last gate driving the whole distance. Six reweighting points up to 3
-# times took run 24's placement from WNS -1.027 ns, TNS -43.68 ns to
-# -0.902 ns, -12.72 ns (ideal clocks, slow corner).
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15} \
-  -timing_driven_net_weight_max 3
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/channel_fences.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_ports_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_fences_release.tcl
