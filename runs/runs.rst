@@ -295,6 +295,34 @@ area without macros. A dash means the stage was not reached.
      - 0
      - -
      - -
+   * - 24
+     - 1eed363 (one-hot weight selects, clock pins off trunks)
+     - final database after the ECO, sign-off (DRC still running at the
+       time of writing)
+     - -0.397
+     - -2.46
+     - -0.023 (shift)
+     - 0
+     - 0 (route stage and ECO)
+     - -
+   * - 24b
+     - 1eed363 on run 24's routed database
+     - sign-off of the route stage without the ECO
+     - -0.717
+     - -4.93
+     - -0.022 (shift)
+     - 0
+     - 0
+     - 868,276
+   * - 25
+     - 7392158 (stronger timing weights in placement)
+     - global route (stopped by GRT-0229 in its repair)
+     - -1.205 (global routes, before repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -307,6 +335,7 @@ from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
 17, the density trial and the ECO's functional round), ``18_eco_route.rst``
 (runs 18 and 19, the ECO's routing and two trials), ``release_1_0.rst``,
 ``20_parasitics.rst`` (runs 19b to 23, the wire parasitics and the repairs
-ahead of detailed routing). ``test_work.rst`` records the macro
+ahead of detailed routing), ``24_weight_select.rst`` (runs 24 to 25, the
+one-hot weight selects, clock pins on trunk nets and the placement weights). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.

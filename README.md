@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 22 before its ECO (run 22b)](runs/22_final.png)
+![vpc_slice routed, run 24 before its ECO (run 24b)](runs/24_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -20,59 +20,56 @@ and `doc/design_review.rst` keeps the review findings.
 
 The design is **not signed off**. Release 1.0 still hands off run 17's
 database (`runs/release_1_0.rst`, `SIGNOFF FAIL`: slack, electrical). The
-table below comes from run 22's routed database as the route stage left it
-(run 22b in `runs/20_parasitics.rst`), signed off without the ECO on the
-routed database.
+table below comes from run 24, which is `make route` from an empty build
+folder at commit 1eed363 (the flow and RTL of this commit) followed by
+`make final`, the sign-off command and the project's checks, as `make
+signoff` runs them, and from run 24b,
+the same run's routed database signed off before its ECO
+(`runs/24_weight_select.rst`). Run 24's sign-off was still in its DRC step
+when this table was written, so the rows that name run 24b give figures
+that run 24 had not yet reported.
 
-Run 22 is `make` from an empty build folder at commit 3b2a3c8 with a
-placement density of 0.62 (the setting of commit 8299095). Every stage now
-estimates wires with capacitances fitted to sign-off's extraction, since the
-platform's values had put Metal5 at half its load and the flow had read
-run 19's worst path at -0.552 ns where sign-off read -2.324 ns. Hold in
-shift and capture and the port buffers go in after the tree, and design
-rules, functional hold and setup are repaired on the global routes ahead of
-the one detailed route. The APB-to-core crossings are bounded by two core
-periods (commit 8291dc0), since the held request is first used three core
-edges after the synchronizer's first. Run 22's global route ended with no
-overflow and its detailed route with no violation, and sign-off of that
-database read func setup -1.552 ns over 29 endpoints (run 17: -5.469 ns over
-290), no functional hold miss, and shift hold -0.025 ns at fast on three
-pass-through inputs. The ECO on run 22's routed database resized 36 cells
-and added 90 buffers, and its detailed route of the whole block stood at 12
-violations after 16 passes when this table was written, so `make signoff`
-from a clean checkout has not yet given a final database at this commit.
+Against run 22 the run carries two changes. The sequencer now registers the
+weight-table row and each bank's tap as one-hot selects, so the table read
+is one AND-OR level for each select bit (run 22b had 13 setup misses
+through five buffers on the row select and the 16:1 row mux). Clock pins
+that the tree builder hangs on trunk nets move to the nearest leaf net of
+their tree. Run 24 routed clean, and its ECO on the routed database (hold
+in capture and shift, design rules, setup by sizing, then one detailed
+route of the block) left func setup at -0.397 ns over 14 endpoints, all in
+the interpolator's first multiplier stage and the weight read (run 22b:
+-1.552 ns over 29). Clock-pin slew is within 150 ps everywhere (run 24b).
 
-Slack, electrical and clocks stay open in `signoff/pending`, with the
-stagger of the project's own checks, which fails at slow on the spread of
-group 0's pins. Every other check of the command passes except the record
-(which still holds run 17's figures), and every other project check passes
-on run 22b, the scan-enable timing that failed on run 17 among them.
+Slack and electrical stay open in `signoff/pending`, with the stagger of
+the project's own checks, which fails at slow on the means of two group
+pairs and on the spread of group 0's pins. On run 24b every other check of
+the command passes except the record (which still holds run 17's figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -1.552 ns, TNS -8.94 ns (29 endpoints) at the slow corner, in the interpolator's first multiplier stage (`u_interp.tap_weights[12]` into bank 0's `partial_low[21]`) and from `u_seq.weight_row` into `u_regs.weight` (-0.816 ns); typical +1.920 ns, fast +2.788 ns; shift met at every corner | sign-off, run 22b |
-| Hold | met at both corners | not met in shift only: -0.025 ns at fast on three `pt_in` inputs into `u_pass.stage1`; func met at every corner (+0.003 ns at fast) | sign-off, run 22b |
+| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -0.397 ns, TNS -2.46 ns (14 endpoints) at the slow corner, in the interpolator's first multiplier stage (`u_interp.tap_weights[8]` into bank 0's `partial_low[22]`) and from `u_seq.weight_row_select` into `u_regs.weight` (-0.274 ns, flow's extraction); typical +1.960 ns, fast +2.789 ns and shift met at every corner on run 24b | sign-off, run 24 (typical, fast and shift: run 24b) |
+| Hold | met at both corners | not met in shift only: -0.023 ns at fast on one path from `scan_in[3]` into `u_regs.g_table[2].entry[2]`; func met at every corner | sign-off, run 24 |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 44,080 at synthesis with buffers (35,517 logic cells, 5,227 flops); standard-cell area 877,903 um2 after routing | sign-off, run 22b |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.6% at the start of placement | `make floorplan-final`, run 22b |
-| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 22b |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1296, 1277 flops (4.2% from their mean), chains 326 to 327, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 22b |
-| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 22b |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: group means met (1.259, 1.202 and 1.339 ns apart at nominal offsets), but 87 clock pins lie more than 0.4 ns from their group's mean, worst +0.523 ns (BIST compare registers of anchor banks 0 and 1, `u_mbist.anchor_compare[0..1]`, in group 0); fast passes (1.240 to 1.274 ns apart, every pin within 0.22 ns); APB 0.12 to 0.15 ns after group 3 at slow | `make stagger`, run 22b |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.993 ns at slow (group 0's flops), clock gates +2.208 ns; hold +0.156 ns at fast | `make scan-enable`, run 22b |
-| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 22b |
-| Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 22b |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.63% VDD, 0.70% VSS at 105.2 mW over the workload's peak window (limit 1.6%); shift 1.35% VDD, 1.36% VSS at 1.25 x 146.7 mW from the ten taps | sign-off, `make shift-ir`, run 22b |
-| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | not met: clock-pin slew 229 ps at typical on two flops of `u_anchor.macro_addr`, every other clock pin within 150 ps; port-register skew within each clock's limit in both modes at every corner | sign-off, run 22b |
-| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 4 pins over slew at slow (worst `_59280_/B`, 2.806 ns against 2.507), 2 over capacitance (worst `u_interp.g_part[0].g_bank[0].product[8]`, 434.3 fF against 300); fanout met; every switching port buffered (at the tree stage) | sign-off, run 22b |
-| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 22b |
-| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 15 runs pass on RTL (100% lines and branches), the gate-level bench passes on the final netlist (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 22b; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 105.2 mW over the peak window, 75.8 mW over the whole workload (72%) | `make power-average`, run 22b |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 22b `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (record against run 17's figures); release 1.0 on run 17 | sign-off, run 22b |
+| Cells | about 31,000 | 43,429 at synthesis with buffers, 34,915 logic cells after routing; standard-cell area 868,276 um2 after routing | sign-off, run 24b |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.5% at the start of placement | `make floorplan-final`, run 24b |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 24b |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 24b |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 24b |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: G0 to G1 1.128 ns and G2 to G3 1.350 ns apart at nominal offsets (1.15 to 1.35 required, G1 to G2 1.219 ns met), and 103 clock pins of group 0 lie more than 0.4 ns from its mean, worst +0.511 ns (`u_mbist.anchor_compare[0..1]`, the BIST compare registers of anchor banks 0 and 1); fast passes (1.205 to 1.279 ns apart, every pin within 0.23 ns); APB 0.12 to 0.15 ns after group 3 at slow | `make stagger`, run 24b |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.834 ns at slow (group 0's clock gates), flops +2.071 ns; hold +0.064 ns at fast (group 3) | `make scan-enable`, run 24b |
+| Capture hold | no miss with aligned scan clocks | not met at fast before the ECO: -0.017 ns on five paths from `u_regs.weight` (group 2) into `u_interp.tap_weights` (group 0), which the ECO's capture round repairs; slow met | `make capture-hold`, run 24b |
+| Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 24b |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.59% VDD, 0.69% VSS at 104.0 mW over the workload's peak window (limit 1.6%); shift 1.29% VDD, 1.22% VSS at 1.25 x 145.5 mW from the ten taps | sign-off, `make shift-ir`, run 24b |
+| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock-pin slew 131 ps at most at typical (run 22b: 229 ps on two flops on a trunk net); port-register skew within each clock's limit in both modes at every corner (core_clk 0.238 ns at slow) | sign-off, run 24b |
+| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 4 pins over slew at slow (worst `u_regs.weight[4]` D, 2.757 ns against 2.507); capacitance and fanout met; every switching port buffered | sign-off, run 24 |
+| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24b |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24b; `runs/test_work.rst` |
+| Power without the peak window | compared with the window's | 104.0 mW over the peak window, 74.7 mW over the whole workload (72%) | `make power-average`, run 24b |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24 open on slack and electrical (verdict not yet written); run 24b `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (clocks failed only on its pending row, which is now removed; record against run 17's figures); release 1.0 on run 17 | sign-off, runs 24 and 24b |
 
-The RTL is frozen at commit bb7d0ea and changed three times since, at
-commits c43473b, e364de8 and 188308b, for reasons from the sign-off of runs
-09, 10 and 13c (see "RTL freeze" in the plan). The
+The RTL is frozen at commit bb7d0ea and changed four times since, at
+commits c43473b, e364de8, 188308b and 7cf9788, for reasons from the sign-off
+of runs 09, 10, 13c and 22b (see "RTL freeze" in the plan). The
 project's own checks cover what `signoff` does not measure. `make signoff`
 runs them after the command:
 
