@@ -216,8 +216,19 @@ Capacitance and fanout pass. The shift round repaired hold with 0.05 ns of
 margin on its own estimate, yet the ``scan_in[3]`` path still misses by
 0.023 ns at sign-off. The weight register's D pin lies at the end of a long
 net from the table read, which the ECO's design-rule repair did not reach
-after the reroute. The command's DRC step was still running when this
-record was written, so run 24 has no verdict line here.
+after the reroute. LVS, gate-level simulation, IR, power and the mutants pass on run 24. The
+command's DRC step was still running when this record was written, so run
+24 has no verdict line here. Its clock check fails only on the pending row
+that run 24b had already shown to be empty.
+
+Of the project's checks on run 24, scan-check, scan-shift, bist-netlist,
+fourstate, floorplan-final, topmetal2 and shift-ir pass, and scan-enable
+passes at slow (+1.882 ns). The stagger fails at slow: the means of group 0
+and group 1 lie 1.081 ns apart at nominal offsets, and 110 pins of group 0
+lie over 0.4 ns from its mean (worst +0.585 ns). The ECO reroutes the clock
+nets with the rest, which moved group 1's mean 0.056 ns earlier against run
+24b. Capture hold and the power over the whole workload had not finished
+on run 24 at the time of writing.
 
 Not done
 --------
