@@ -44,7 +44,8 @@ Slack and electrical stay open in `signoff/pending`, with the stagger of
 the project's own checks, which fails at slow on the means of groups 0 and
 1 and on the spread of group 0's pins. On run 24b every other check of the
 command passes except the record (which still holds run 17's figures), and
-so does every check that run 24's sign-off had finished.
+so does every check that run 24's sign-off had finished, apart from the
+clock check's failure on its empty pending row (removed here).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
