@@ -222,13 +222,13 @@ command's DRC step was still running when this record was written, so run
 that run 24b had already shown to be empty.
 
 Of the project's checks on run 24, scan-check, scan-shift, bist-netlist,
-fourstate, floorplan-final, topmetal2 and shift-ir pass, and scan-enable
-passes at slow (+1.882 ns). The stagger fails at slow: the means of group 0
+fourstate, floorplan-final, topmetal2, shift-ir, scan-enable (+1.882 ns at
+slow, hold +0.075 ns at fast) and capture-hold pass. The stagger fails at slow: the means of group 0
 and group 1 lie 1.081 ns apart at nominal offsets, and 110 pins of group 0
 lie over 0.4 ns from its mean (worst +0.585 ns). The ECO reroutes the clock
 nets with the rest, which moved group 1's mean 0.056 ns earlier against run
-24b. Capture hold and the power over the whole workload had not finished
-on run 24 at the time of writing.
+24b. The power over the whole workload had not finished on run 24 at the time
+of writing.
 
 Not done
 --------

@@ -58,8 +58,8 @@ clock check's failure on its empty pending row (removed here).
 | Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, runs 24 and 24b |
 | Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, runs 24 and 24b |
 | Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: G0 to G1 1.081 ns apart at nominal offsets (1.15 to 1.35 required; G1 to G2 1.304 ns and G2 to G3 1.320 ns met), and 110 clock pins of group 0 lie more than 0.4 ns from its mean, worst +0.585 ns (`u_mbist.anchor_compare[0..1]`, the BIST compare registers of anchor banks 0 and 1); fast passes (1.181 to 1.279 ns apart, every pin within 0.27 ns); APB 0.13 to 0.17 ns after group 3 at slow | `make stagger`, run 24 |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at slow on run 24: worst setup +1.882 ns (group 0's clock gates), flops +2.052 ns; hold +0.064 ns at fast on run 24b (group 3) | `make scan-enable`, runs 24 and 24b |
-| Capture hold | no miss with aligned scan clocks | run 24b, before the ECO: met at slow, -0.017 ns at fast on five paths from `u_regs.weight` (group 2) into `u_interp.tap_weights` (group 0), which the ECO's capture round repairs; run 24's check had not finished at the time of writing | `make capture-hold`, run 24b |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.882 ns at slow (group 0's clock gates), flops +2.052 ns; hold +0.075 ns at fast (group 3) | `make scan-enable`, run 24 |
+| Capture hold | no miss with aligned scan clocks | met at both corners after the ECO; run 24b, before the ECO's capture round, missed by 0.017 ns at fast on five paths from `u_regs.weight` (group 2) into `u_interp.tap_weights` (group 0) | `make capture-hold`, runs 24 and 24b |
 | Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations after the ECO, LVS passes, no antenna violation (run 24); the kit's DRC deck clean on run 24b, and still running on run 24 at the time of writing | sign-off, runs 24 and 24b |
 | Static IR drop | 2% per rail at 1.25 x peak | functional 0.59% VDD, 0.69% VSS at 104.0 mW over the workload's peak window (limit 1.6%); shift 1.29% VDD, 1.22% VSS at 1.25 x 145.5 mW from the ten taps | sign-off and `make shift-ir`, run 24b (run 24's IR check passes) |
 | Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock-pin slew 131 ps at most at typical on run 24b (run 22b: 229 ps on two flops on a trunk net); port-register skew within each clock's limit in both modes at every corner (core_clk 0.238 ns at slow on run 24b); run 24's clock check fails only on the pending row that this commit removes | sign-off, runs 24 and 24b |
