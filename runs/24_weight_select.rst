@@ -227,8 +227,10 @@ slow, hold +0.075 ns at fast) and capture-hold pass. The stagger fails at slow: 
 and group 1 lie 1.081 ns apart at nominal offsets, and 110 pins of group 0
 lie over 0.4 ns from its mean (worst +0.585 ns). The ECO reroutes the clock
 nets with the rest, which moved group 1's mean 0.056 ns earlier against run
-24b. The power over the whole workload had not finished on run 24 at the time
-of writing.
+24b. ``make power-average`` failed on run 24: it ran before the sign-off
+command had written its report, so the comparison had no window figure to
+read. Its own run over the whole workload gave 74.8 mW (run 24b: 74.7 mW
+against 104.0 mW over the peak window).
 
 Not done
 --------

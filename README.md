@@ -66,7 +66,7 @@ clock check's failure on its empty pending row (removed here).
 | Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 4 pins over slew at slow (worst `u_regs.weight[4]` D, 2.757 ns against 2.507); capacitance and fanout met; every switching port buffered | sign-off, run 24 |
 | Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24b |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24b; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 104.0 mW over the peak window, 74.7 mW over the whole workload (72%) | `make power-average`, run 24b |
+| Power without the peak window | compared with the window's | 104.0 mW over the peak window, 74.7 mW over the whole workload (72%) on run 24b; on run 24 the check failed because it ran before the sign-off report that holds the window's figure existed (74.8 mW over the whole workload) | `make power-average`, runs 24b and 24 |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24 open on slack and electrical, with DRC still running at the time of writing; run 24b `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (clocks failed only on its pending row, which is now removed; record against run 17's figures); release 1.0 on run 17 | sign-off, runs 24 and 24b |
 
 The RTL is frozen at commit bb7d0ea and changed four times since, at
