@@ -216,10 +216,11 @@ Capacitance and fanout pass. The shift round repaired hold with 0.05 ns of
 margin on its own estimate, yet the ``scan_in[3]`` path still misses by
 0.023 ns at sign-off. The weight register's D pin lies at the end of a long
 net from the table read, which the ECO's design-rule repair did not reach
-after the reroute. LVS, gate-level simulation, IR, power and the mutants pass on run 24. The
-command's DRC step was still running when this record was written, so run
-24 has no verdict line here. Its clock check fails only on the pending row
-that run 24b had already shown to be empty.
+after the reroute. LVS, DRC, gate-level simulation, IR, power and the mutants pass on run 24,
+and the command ended with
+``SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks,
+record; open: slack, electrical``. Its clock check fails only on the
+pending row that run 24b had already shown to be empty.
 
 Of the project's checks on run 24, scan-check, scan-shift, bist-netlist,
 fourstate, floorplan-final, topmetal2, shift-ir, scan-enable (+1.882 ns at

@@ -297,8 +297,7 @@ area without macros. A dash means the stage was not reached.
      - -
    * - 24
      - 1eed363 (one-hot weight selects, clock pins off trunks)
-     - final database after the ECO, sign-off (DRC still running at the
-       time of writing)
+     - final database after the ECO, signed off
      - -0.397
      - -2.46
      - -0.023 (shift)

@@ -25,9 +25,8 @@ folder at commit 1eed363 (the flow and RTL of this commit) followed by
 `make final`, the sign-off command and the project's checks, as `make
 signoff` runs them, and from run 24b,
 the same run's routed database signed off before its ECO
-(`runs/24_weight_select.rst`). Run 24's sign-off was still in its DRC step
-when this table was written, so the rows that name run 24b give figures
-that run 24 had not yet reported.
+(`runs/24_weight_select.rst`). Rows that name run 24b give figures that
+were read from that sign-off only.
 
 Against run 22 the run carries two changes. The sequencer now registers the
 weight-table row and each bank's tap as one-hot selects, so the table read
@@ -44,8 +43,8 @@ Slack and electrical stay open in `signoff/pending`, with the stagger of
 the project's own checks, which fails at slow on the means of groups 0 and
 1 and on the spread of group 0's pins. On run 24b every other check of the
 command passes except the record (which still holds run 17's figures), and
-so does every check that run 24's sign-off had finished, apart from the
-clock check's failure on its empty pending row (removed here).
+so does every other check of run 24's sign-off, apart from the clock
+check's failure on its empty pending row (removed here).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -60,14 +59,14 @@ clock check's failure on its empty pending row (removed here).
 | Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: G0 to G1 1.081 ns apart at nominal offsets (1.15 to 1.35 required; G1 to G2 1.304 ns and G2 to G3 1.320 ns met), and 110 clock pins of group 0 lie more than 0.4 ns from its mean, worst +0.585 ns (`u_mbist.anchor_compare[0..1]`, the BIST compare registers of anchor banks 0 and 1); fast passes (1.181 to 1.279 ns apart, every pin within 0.27 ns); APB 0.13 to 0.17 ns after group 3 at slow | `make stagger`, run 24 |
 | Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.882 ns at slow (group 0's clock gates), flops +2.052 ns; hold +0.075 ns at fast (group 3) | `make scan-enable`, run 24 |
 | Capture hold | no miss with aligned scan clocks | met at both corners after the ECO; run 24b, before the ECO's capture round, missed by 0.017 ns at fast on five paths from `u_regs.weight` (group 2) into `u_interp.tap_weights` (group 0) | `make capture-hold`, runs 24 and 24b |
-| Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations after the ECO, LVS passes, no antenna violation (run 24); the kit's DRC deck clean on run 24b, and still running on run 24 at the time of writing | sign-off, runs 24 and 24b |
+| Routing | no overflow, no DRC | global route 0 GCells over, detailed route 0 violations after the ECO, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 24 |
 | Static IR drop | 2% per rail at 1.25 x peak | functional 0.59% VDD, 0.69% VSS at 104.0 mW over the workload's peak window (limit 1.6%); shift 1.29% VDD, 1.22% VSS at 1.25 x 145.5 mW from the ten taps | sign-off and `make shift-ir`, run 24b (run 24's IR check passes) |
 | Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock-pin slew 131 ps at most at typical on run 24b (run 22b: 229 ps on two flops on a trunk net); port-register skew within each clock's limit in both modes at every corner (core_clk 0.238 ns at slow on run 24b); run 24's clock check fails only on the pending row that this commit removes | sign-off, runs 24 and 24b |
 | Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 4 pins over slew at slow (worst `u_regs.weight[4]` D, 2.757 ns against 2.507); capacitance and fanout met; every switching port buffered | sign-off, run 24 |
 | Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24b |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24b; `runs/test_work.rst` |
 | Power without the peak window | compared with the window's | 104.0 mW over the peak window, 74.7 mW over the whole workload (72%) on run 24b; on run 24 the check failed because it ran before the sign-off report that holds the window's figure existed (74.8 mW over the whole workload) | `make power-average`, runs 24b and 24 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24 open on slack and electrical, with DRC still running at the time of writing; run 24b `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (clocks failed only on its pending row, which is now removed; record against run 17's figures); release 1.0 on run 17 | sign-off, runs 24 and 24b |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24 `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks, record; open: slack, electrical` (clocks failed only on its pending row, which is now removed; record against run 17's figures); release 1.0 on run 17 | sign-off, run 24 |
 
 The RTL is frozen at commit bb7d0ea and changed four times since, at
 commits c43473b, e364de8, 188308b and 7cf9788, for reasons from the sign-off
