@@ -13,9 +13,10 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The capture round repairs hold between the groups with the scan clocks
-# aligned. Its clocks take the core clock's period, so the repair keeps the
-# functional setup of the paths that it pads. The shift round repairs hold on
+# The clock round trims the trees' root delays on the routed wires, on the
+# flow's constraints. The capture round repairs hold between the groups with
+# the scan clocks aligned. Its clocks take the core clock's period, so the
+# repair keeps the functional setup of the paths that it pads. The shift round repairs hold on
 # the shift constraints, where run 13c left the chain heads behind scan_in
 # and the APB inputs 0.079 ns short at the fast corner. The functional round
 # repairs setup and hold on the flow's constraints.
@@ -81,16 +82,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net whose global route reached one of its two pins (RSZ-0074).
 if {$stage eq "place"} {
   estimate_parasitics -placement
-} elseif {$mode ne "func"} {
+} elseif {$mode in {capture shift}} {
   estimate_parasitics -global_routing
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Run 24's ECO repaired setup to zero on the extraction, and its detailed
+# route gave back 0.40 ns, so the functional round repairs to a margin.
+# Likewise its shift round left scan_in[3] 0.023 ns short of hold at the fast
+# corner from a margin of 0.05 ns, so shift hold on the routed database takes
+# a wider one.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {$mode eq "func"} {
+  if {$stage eq "route"} {
+    set ::setup_repair_args {-setup_margin 0.3}
+  }
   source $::env(FLOW_SCRIPTS)/repair_func.tcl
+  set ::setup_repair_args {}
+} elseif {$mode eq "shift" && $stage eq "route"} {
+  set hold_margin 0.1
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$mode eq "clock"} {
+  source $::env(FLOW_SCRIPTS)/clock_trim.tcl
+} else {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -193,11 +210,11 @@ if {$reroute || !$incremental} {
 global_connect
 
 # ROUTE
-# The capture and shift rounds only prepare, and the functional round routes
-# what all three left unwired. Fill goes in last, so that antenna diodes can
-# still be placed.
+# The clock, capture and shift rounds only prepare, and the functional round
+# routes what all four left unwired. Fill goes in last, so that antenna
+# diodes can still be placed.
 if {$reroute} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt \
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
   set rounds [expr {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) ? 0 : $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]

@@ -110,7 +110,7 @@ cts: $(call stage_reports,4_cts) $(FLOW_REPORTS)/4_cts.png
 # each mode's constraints: shift, then capture.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/constraints/flow.sdc \
     $(addprefix $(FLOW_DIR)/,pre_cts.tcl scan_groups.tcl scan_stitch.tcl clock_gate_split.tcl \
-      clock_report.tcl post_cts.tcl cts_balance.tcl shift_hold.tcl port_buffers.tcl channel_mouths.tcl eco.tcl) \
+      clock_report.tcl post_cts.tcl clock_trees.tcl cts_balance.tcl shift_hold.tcl port_buffers.tcl channel_mouths.tcl eco.tcl) \
     $(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_PROJECT)/constraints/capture.sdc
 	rm -f $@ $(FLOW_RESULTS)/4_2_shift_hold.odb
 	$(ORFS) do-4_1_cts
@@ -133,19 +133,23 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # FINAL DATABASE AND GDS
 final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)/6_final.png
 
-# The last fixes are an ECO on the routed database, in the same three rounds:
-# hold in capture, hold in shift, then setup and hold in func, with one
-# detailed route for all three where any round changed the netlist.
+# The last fixes are an ECO on the routed database, in four rounds: the
+# trees' root delays, hold in capture, hold in shift, then setup and hold in
+# func, with one detailed route for all four where any round changed the
+# netlist.
 # Its result takes the place of the fill stage's database.
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl) \
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
+    $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl clock_trim.tcl clock_trees.tcl scan_groups.tcl) \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
-	rm -f $(FLOW_RESULTS)/5_4_eco_capture.odb $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/6_1_fill.odb $@
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_capture
-	test -f $(FLOW_RESULTS)/5_4_eco_capture.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ECO_STAGE=route ECO_MODE=shift ECO_INPUT=5_4_eco_capture ECO_OUTPUT=5_5_eco_shift
-	test -f $(FLOW_RESULTS)/5_5_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_func ECO_STAGE=route ECO_MODE=func ECO_INPUT=5_5_eco_shift ECO_OUTPUT=6_1_fill
+	rm -f $(addprefix $(FLOW_RESULTS)/,5_4_eco_clock.odb 5_5_eco_capture.odb 5_6_eco_shift.odb 6_1_fill.odb) $@
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STAGE=route ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_clock
+	test -f $(FLOW_RESULTS)/5_4_eco_clock.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_4_eco_clock ECO_OUTPUT=5_5_eco_capture
+	test -f $(FLOW_RESULTS)/5_5_eco_capture.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_shift ECO_STAGE=route ECO_MODE=shift ECO_INPUT=5_5_eco_capture ECO_OUTPUT=5_6_eco_shift
+	test -f $(FLOW_RESULTS)/5_6_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_func ECO_STAGE=route ECO_MODE=func ECO_INPUT=5_6_eco_shift ECO_OUTPUT=6_1_fill
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $@
