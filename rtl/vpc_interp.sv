@@ -20,26 +20,25 @@ module vpc_interp (
     .gated_clk   (gated_clk)
   );
 
+  // LOCAL WEIGHTS
+  // The weights of a tone are copied from the table one cycle before its first products.
+  logic        weight_clk;
+  logic [63:0] tap_weights;
+
+  vpc_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_copy),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    tap_weights <= weight;
+  end
+
   // I and Q take separate paths from the partial products to saturation.
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [127:0] products;                   // bank b in [32b+31:32b]
-
-    // LOCAL WEIGHTS
-    // The weights of a tone are copied from the table one cycle before its first products.
-    // Each part keeps its own copy, so every weight bit drives the multipliers of one part only.
-    logic        weight_clk;
-    logic [63:0] tap_weights;
-
-    vpc_clock_gate u_weight_gate (
-      .clk         (clk),
-      .enable      (weight_copy),
-      .test_enable (scan_en),
-      .gated_clk   (weight_clk)
-    );
-
-    always_ff @(posedge weight_clk) begin
-      tap_weights <= weight;
-    end
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       logic signed [15:0] tap_weight;
