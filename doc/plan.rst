@@ -703,14 +703,15 @@ Changes since the freeze:
      - Run 22b sign-off: 13 of the 29 func setup misses (worst -0.816 ns)
        from ``u_seq.weight_row`` through five levels of buffers on the row
        select, the 16:1 row mux and the 4:1 tap mux into ``u_regs.weight``.
-   * - 022f686
-     - Each part of the interpolator (I and Q) keeps its own copy of the
-       tap weights behind its own clock gate, so a weight bit drives the
-       partial products of one part only. Group 0 gains 64 flops.
+   * - 022f686, reverted at 4edf5f1
+     - Each part of the interpolator (I and Q) kept its own copy of the
+       tap weights behind its own clock gate, so that a weight bit drove
+       the partial products of one part only. Group 0 gained 64 flops.
      - Run 24 sign-off: func setup -0.397 ns (14 endpoints) from
-       ``u_interp.tap_weights`` into the M1 partial products. Each weight
-       flop drove 85 fF and two buffers, 1.6 ns before the first
-       partial-product gate.
+       ``u_interp.tap_weights`` into the M1 partial products, each weight
+       flop driving 85 fF and two buffers. Reverted because on run 26's
+       placement the copies still drove 93 fF, and the worst path there
+       read -1.602 ns against run 24's -0.691 ns.
 
 The outline and the supply taps are fixed with the RTL:
 
