@@ -90,23 +90,20 @@ report_worst_slack -min -digits 3
 
 # Run 24's ECO repaired setup to zero on the extraction, and its detailed
 # route gave back 0.40 ns, so the functional round repairs to a margin.
-# Likewise its shift round left scan_in[3] 0.023 ns short of hold at the fast
-# corner from a margin of 0.05 ns, so shift hold on the routed database takes
-# a wider one.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# A hold margin of 0.1 ns in the shift round put in 148 buffers on run 24's
+# database (56 at 0.05 ns), and the incremental route after them stopped on
+# GRT-0183 and the fresh one on GRT-0172, so hold keeps the flow's margin.
 if {$mode eq "func"} {
   if {$stage eq "route"} {
     set ::setup_repair_args {-setup_margin 0.3}
   }
   source $::env(FLOW_SCRIPTS)/repair_func.tcl
   set ::setup_repair_args {}
-} elseif {$mode eq "shift" && $stage eq "route"} {
-  set hold_margin 0.1
 }
 if {$mode eq "clock"} {
   source $::env(FLOW_SCRIPTS)/clock_trim.tcl
 } else {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
