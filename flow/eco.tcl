@@ -105,6 +105,9 @@ if {$mode eq "clock"} {
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+if {$mode eq "func" && $stage eq "route"} {
+  source $::env(FLOW_SCRIPTS)/capture_moves.tcl
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

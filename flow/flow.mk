@@ -140,7 +140,8 @@ final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)
 # Its result takes the place of the fill stage's database.
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
-    $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl clock_trim.tcl clock_trees.tcl scan_groups.tcl) \
+    $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl clock_trim.tcl clock_trees.tcl scan_groups.tcl \
+      capture_moves.tcl) \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $(addprefix $(FLOW_RESULTS)/,5_4_eco_clock.odb 5_5_eco_capture.odb 5_6_eco_shift.odb 6_1_fill.odb) $@
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STAGE=route ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_clock
