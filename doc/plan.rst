@@ -407,9 +407,18 @@ macro faces a channel of logic and no vertical route crosses a macro.
   afresh. Buffers inserted there went in around the weight table, where the
   routes are full, and the incremental route that followed laid a two-pin
   net of 250 um along 3.9 mm of guides (run 20, -7.635 ns).
-- The last fixes are an ECO on the routed database, in three rounds (hold in
-  capture, hold in shift, then setup and hold in func) on extracted
-  parasitics. The hold rounds' resizer estimates the nets that it changes
+- The last fixes are an ECO on the routed database, in four rounds on
+  extracted parasitics: the trees' root delays, hold in capture, hold in
+  shift, then setup and hold in func. The clock round measures the group
+  means in both modes at both corners on the routed wires and gives each
+  root up to three more delay steps, because the means drift apart between
+  the tree stage and routing (run 24: group 0 0.07 ns after group 1 at the
+  tree stage, 0.12 ns on the routed extraction, both at slow in shift). The
+  functional round repairs setup to a 0.3 ns margin, and then moves each
+  register that is still within that margin next to the gate that computes
+  its D, where the stage behind it has 1.5 ns to spare, so that the long
+  wire moves behind the register. Its clock pin joins the nearest copy of
+  its clock gate with room. The hold rounds' resizer estimates the nets that it changes
   from the global routes, because with the extracted parasitics alone it
   gave them no wire (EST-0027). Where a round changed a net, every net is
   routed again, globally afresh with the route stage's layer adjustments and

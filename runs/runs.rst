@@ -322,6 +322,24 @@ area without macros. A dash means the stage was not reached.
      - 0
      - -
      - -
+   * - 26
+     - 022f686 (a tap-weight copy for each part)
+     - tree stage (stopped, placement worse)
+     - -1.078 (tree stage, placement parasitics)
+     - -46.4
+     - -
+     - -
+     - -
+     - -
+   * - 24c
+     - 9dd100e on run 24's routed database
+     - final database after the four-round ECO, signed off
+     - -0.412
+     - -2.84
+     - -0.041 (shift)
+     - 0
+     - 0 (ECO)
+     - 871,547
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -335,6 +353,8 @@ from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
 (runs 18 and 19, the ECO's routing and two trials), ``release_1_0.rst``,
 ``20_parasitics.rst`` (runs 19b to 23, the wire parasitics and the repairs
 ahead of detailed routing), ``24_weight_select.rst`` (runs 24 to 25, the
-one-hot weight selects, clock pins on trunk nets and the placement weights). ``test_work.rst`` records the macro
+one-hot weight selects, clock pins on trunk nets and the placement weights),
+``26_eco_rounds.rst`` (runs 26 and 24c, the reverted tap-weight copies, the
+ECO's clock round and capture-register moves). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.
