@@ -94,6 +94,51 @@ proc load_count {net} {
   return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
 }
 
+# Clock gate copies, or leaves of one root, form a family whose nets a
+# register's clock pin may move between.
+proc clock_family {inst} {
+  set name [$inst getName]
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    regsub {_leaf[0-9]+$} $name {} base
+    return [list gate $base]
+  }
+  if {[string match clkbuf_leaf_* $name] || [string match clock_leaf_delay_* $name]} {
+    return [list leaf [clock_root [$inst findITerm A]]]
+  }
+  return {}
+}
+
+proc nearest_clock_net {family x y current} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    set kind [lindex $family 0]
+    set name [$inst getName]
+    if {$kind eq "gate"} {
+      if {$name ne [lindex $family 1] && ![string match "[lindex $family 1]_leaf*" $name]} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+    } else {
+      if {![string match clkbuf_leaf_* $name] || [clock_root [$inst findITerm A]] ne [lindex $family 1]} {
+        continue
+      }
+      set output [$inst findITerm X]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ($net ne $current && [load_count $net] >= 8)} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc tree_offsets {arrivals corner} {
   set means [root_means $arrivals $corner all]
   return [dict map {name pin} $arrivals { expr {[dict get $pin $corner] - [dict get $means [dict get $pin root]]} }]

@@ -1,5 +1,6 @@
 set mode $::env(ECO_MODE)
 set stage $::env(ECO_STAGE)
+set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : $mode eq "func" ? "full" : "none"}]
 
 # LOAD
 define_corners {*}$::env(CORNERS)
@@ -18,8 +19,8 @@ set block [ord::get_db_block]
 # the scan clocks aligned. Its clocks take the core clock's period, so the
 # repair keeps the functional setup of the paths that it pads. The shift round repairs hold on
 # the shift constraints, where run 13c left the chain heads behind scan_in
-# and the APB inputs 0.079 ns short at the fast corner. The functional round
-# repairs setup and hold on the flow's constraints.
+# and the APB inputs 0.079 ns short at the fast corner. The functional and
+# trim rounds repair setup and hold on the flow's constraints.
 set ::clock_tree_built 1
 if {$mode eq "capture"} {
   set ::capture_period 7.2727
@@ -100,6 +101,17 @@ if {$mode eq "func"} {
   source $::env(FLOW_SCRIPTS)/repair_func.tcl
   set ::setup_repair_args {}
 }
+# The trim round follows the functional round's full reroute, which moves
+# the group means and the worst paths again (run 24c: stagger from 0.062 to
+# 0.118 ns, setup from -0.090 to -0.412 ns).
+if {$mode eq "trim"} {
+  source $::env(FLOW_SCRIPTS)/clock_pins.tcl
+  source $::env(FLOW_SCRIPTS)/clock_trim.tcl
+  set ::setup_repair_args {-setup_margin 0.1}
+  source $::env(FLOW_SCRIPTS)/repair_func.tcl
+  set ::setup_repair_args {}
+  source $::env(FLOW_SCRIPTS)/drive_buffers.tcl
+}
 if {$mode eq "clock"} {
   source $::env(FLOW_SCRIPTS)/clock_trim.tcl
 } else {
@@ -165,7 +177,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set reroute [expr {$stage eq "route" && $mode eq "func" && ([dict size $touched] || $unrouted)}]
+set reroute [expr {$stage eq "route" && $route ne "none" && ([dict size $touched] || $unrouted)}]
 if {$reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -200,7 +212,13 @@ if {!$incremental} {
 # placement it cleared its overflow at the weight table by detours of up to
 # 4.5 times a net's length (run 18), which the repairs ahead of detailed
 # routing now leave no reason to reroute for.
-if {$reroute || !$incremental} {
+# The last round keeps the functional round's guides for every net that no
+# round after it changed, so that the detailed route lays them much as before.
+# The router cannot route around kept wires here: it read wires that end on a
+# macro pin or a port as non-orthogonal steps (DRT-1010), and with those nets
+# unwired as well its first pass reached 547,302 violations (Metal3 shorts and
+# Metal2 minimum areas), as in run 18.
+if {($reroute && $route eq "full") || !$incremental} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_${mode}_full.rpt
@@ -211,10 +229,11 @@ global_connect
 
 # ROUTE
 # The clock, capture and shift rounds only prepare, and the functional round
-# routes what all four left unwired. Fill goes in last, so that antenna
+# routes what all four left unwired. The trim round prepares too, and the
+# last shift round routes every net again. Fill goes in last, so that antenna
 # diodes can still be placed.
 if {$reroute} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_eco_drc.rpt \
+  set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
   set rounds [expr {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) ? 0 : $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)}]
@@ -222,9 +241,9 @@ if {$reroute} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 }
-if {$stage eq "route" && $mode eq "func"} {
+if {$stage eq "route" && $route ne "none"} {
   source $::env(FLOW_SCRIPTS)/fill.tcl
   global_connect
 }

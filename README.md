@@ -110,7 +110,7 @@ SG13G2 kit in `$PDK_ROOT`. Python 3 runs the reference model.
 | `make cts` | scan stitching, clock-gate split, clock trees and repair, with timing in both modes |
 | `make fourstate` | four-state reset check in Icarus |
 | `make route` | global and detailed routing, antenna repair and fill |
-| `make final` | the ECO on the routed database (root delays, capture hold, shift hold, then functional setup, hold and capture-register moves), final database and GDS |
+| `make final` | the ECO on the routed database (root delays, capture hold, shift hold, functional setup, hold and capture-register moves, then far clock pins, root trim, setup and drive repairs, and shift hold again on the new routes), final database and GDS |
 | `make signoff` | the final database, the sign-off command and every check above |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per mode and corner, netlist, SPEF, stand-alone mode SDCs, chain and group files and the reports in `build/handoff`, checked against each other (`HANDOFF_BUILD=folder` takes another run folder, `-j3` runs three sessions at once) |
 | `signoff run signoff/vpc_slice.toml --release --out build/signoff/release` | release run on the results of `make signoff`, against the figures in `runs/signoff.csv` (a run with `--record` of the checks that give them writes that file) |
