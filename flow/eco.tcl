@@ -66,7 +66,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-if {$stage eq "route"} {
+# The last round opens no incremental session. Where one stopped (GRT-0183)
+# and the block was routed afresh, the antenna repair then sent the detailed
+# route from no violation to 68,579 (run 24d's trials), and the hold repair
+# on the global routes had seen 1 of the 62 endpoints that the extraction
+# showed.
+if {$stage eq "route" && $route ne "fresh"} {
   global_route -start_incremental
 }
 set_dont_use $::env(DONT_USE_CELLS)
@@ -83,7 +88,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net whose global route reached one of its two pins (RSZ-0074).
 if {$stage eq "place"} {
   estimate_parasitics -placement
-} elseif {$mode in {capture shift}} {
+} elseif {$mode in {capture shift} && $route ne "fresh"} {
   estimate_parasitics -global_routing
 }
 report_worst_slack -max -digits 3
@@ -198,7 +203,7 @@ puts "ECO $stage $mode: [dict size $touched] nets to route, $unwired of them unw
 # on a plain two-pin net (GRT-0183, heap underflow in the 3D maze route, run
 # 20). The block is then routed globally afresh.
 set incremental 1
-if {$stage eq "route"} {
+if {$stage eq "route" && $route ne "fresh"} {
   set incremental [expr {![catch {
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_$mode.rpt
@@ -212,13 +217,11 @@ if {!$incremental} {
 # placement it cleared its overflow at the weight table by detours of up to
 # 4.5 times a net's length (run 18), which the repairs ahead of detailed
 # routing now leave no reason to reroute for.
-# The last round keeps the functional round's guides for every net that no
-# round after it changed, so that the detailed route lays them much as before.
-# The router cannot route around kept wires here: it read wires that end on a
-# macro pin or a port as non-orthogonal steps (DRT-1010), and with those nets
-# unwired as well its first pass reached 547,302 violations (Metal3 shorts and
-# Metal2 minimum areas), as in run 18.
-if {($reroute && $route eq "full") || !$incremental} {
+# The rounds after the functional one cannot route only what they change:
+# the router read kept wires that end on a macro pin or a port as
+# non-orthogonal steps (DRT-1010), and with those nets unwired as well its
+# first pass reached 547,302 violations (run 24d's trials, as in run 18).
+if {$reroute || !$incremental} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${stage}_${mode}_full.rpt

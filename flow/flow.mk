@@ -137,8 +137,7 @@ final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)
 # trees' root delays, hold in capture, hold in shift, then setup and hold in
 # func, with one detailed route for all four where any round changed the
 # netlist. Two more rounds then trim the roots and repair setup, and repair
-# hold in shift, on the new routes, and route every net again along the
-# functional round's guides.
+# hold in shift, on the new routes, and route every net again.
 # Its result takes the place of the fill stage's database.
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
@@ -157,7 +156,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
 	test -f $(FLOW_RESULTS)/5_7_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_trim ECO_STAGE=route ECO_MODE=trim ECO_INPUT=5_7_eco_func ECO_OUTPUT=5_8_eco_trim
 	test -f $(FLOW_RESULTS)/5_8_eco_trim.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_hold ECO_STAGE=route ECO_MODE=shift ECO_ROUTE=guides ECO_INPUT=5_8_eco_trim ECO_OUTPUT=6_1_fill
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_hold ECO_STAGE=route ECO_MODE=shift ECO_ROUTE=fresh ECO_INPUT=5_8_eco_trim ECO_OUTPUT=6_1_fill
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $@
