@@ -407,9 +407,10 @@ macro faces a channel of logic and no vertical route crosses a macro.
   afresh. Buffers inserted there went in around the weight table, where the
   routes are full, and the incremental route that followed laid a two-pin
   net of 250 um along 3.9 mm of guides (run 20, -7.635 ns).
-- The last fixes are an ECO on the routed database, in four rounds on
+- The last fixes are an ECO on the routed database, in six rounds on
   extracted parasitics: the trees' root delays, hold in capture, hold in
-  shift, then setup and hold in func. The clock round measures the group
+  shift, setup and hold in func, then a trim round and shift hold again
+  after the functional round's reroute. The clock round measures the group
   means in both modes at both corners on the routed wires and gives each
   root up to three more delay steps, because the means drift apart between
   the tree stage and routing (run 24: group 0 0.07 ns after group 1 at the
@@ -431,6 +432,21 @@ macro faces a channel of logic and no vertical route crosses a macro.
   detours, which took run 17's worst path from -0.152 ns after the repair to
   -5.469 ns at sign-off, so the repairs ahead of detailed routing are meant
   to leave this ECO little or nothing to change.
+- The functional round's reroute moves the group means and the worst paths
+  again (run 24c: group spread 0.062 ns after the clock round, 0.118 ns at
+  sign-off, setup -0.090 ns after the repair, -0.412 ns at sign-off). So a
+  trim round follows on the new extraction. It gives each register more
+  than 200 um from the cell that drives its clock a nearer net of its
+  family, or a buffer of its own beside that driver where every such net
+  has eight loads, trims the roots again, repairs setup by sizing to a
+  0.1 ns margin, and then treats every driver on a path within 0.3 ns whose
+  output slews over 0.5 ns: a stronger size of its own kind where the
+  library has one, otherwise a buffer beside it when its net spans more
+  than 60 um. The resizer cannot do the last part itself on extracted
+  parasitics, where every buffering move fails (RSZ-0075). The last round
+  repairs shift hold on the extraction and routes every net afresh. On
+  run 24's database the two rounds took func setup at sign-off from
+  -0.412 ns to -0.028 ns and met shift hold (run 24d).
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed

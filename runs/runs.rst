@@ -340,6 +340,15 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 0 (ECO)
      - 871,547
+   * - 24d
+     - ab59a69 on run 24c's functional round
+     - final database after the six-round ECO, signed off
+     - -0.028
+     - -0.07
+     - +0.001 (shift)
+     - 0
+     - 0 (ECO)
+     - 874,370
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -355,6 +364,7 @@ from run 10's database, no new layout), ``13_closure.rst`` (runs 12 to
 ahead of detailed routing), ``24_weight_select.rst`` (runs 24 to 25, the
 one-hot weight selects, clock pins on trunk nets and the placement weights),
 ``26_eco_rounds.rst`` (runs 26 and 24c, the reverted tap-weight copies, the
-ECO's clock round and capture-register moves). ``test_work.rst`` records the macro
+ECO's clock round and capture-register moves), ``24d_trim_round.rst`` (run
+24d, the rounds after the functional reroute). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.

@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 24c](runs/24c_final.png)
+![vpc_slice routed, run 24d](runs/24d_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -20,53 +20,48 @@ and `doc/design_review.rst` keeps the review findings.
 
 The design is **not signed off**. Release 1.0 still hands off run 17's
 database (`runs/release_1_0.rst`, `SIGNOFF FAIL`: slack, electrical). The
-table below comes from run 24c: run 24's routed database (`make route` from
+table below comes from run 24d: run 24's routed database (`make route` from
 an empty build folder at commit 1eed363, whose RTL and flow up to routing
-equal this commit's) taken through the ECO of commit 9dd100e as `make final`
+equal this commit's) taken through the ECO of commit ab59a69 as `make final`
 runs it, then the sign-off command with `--record` and the project's checks,
-as `make signoff` runs them (`runs/26_eco_rounds.rst`).
+as `make signoff` runs them (`runs/24d_trim_round.rst`).
 
-The ECO now has four rounds. A clock round measures the group means on the
-routed wires and adds root delay steps (run 24's group 0 had drifted
-0.12 ns after group 1 between the tree and routing). The functional round
-repairs setup to a 0.3 ns margin and then moves capture registers that are
-still within it next to the gate that computes their D, where the stage
-behind has time to spare. Against run 24, the stagger pair that missed is
-met and group 0's worst pin came in from +0.585 to +0.496 ns, but group 1
-to group 2 now misses by 0.018 ns. The moved M1 registers left the worst
-paths and the weight register's slew miss is gone, while func setup stays
-at -0.412 ns (run 24: -0.397 ns), now led by group 1's transport registers
-into bank 0's M1 products, which lost skew to the root steps. Shift hold
-(-0.041 ns, 4 endpoints) and two clock pins of `u_mbist.fail_macro`
-(156 ps at typical) are lost in the functional round's reroute.
+The ECO now has six rounds. After the clock, capture hold, shift hold and
+functional rounds of run 24c, a trim round works on the functional round's
+rerouted extraction: it gives far clock pins a buffer of their own, trims
+the roots again, repairs setup by sizing and then sizes up or buffers every
+slow driver on a near-critical path, which the resizer cannot buffer on
+extracted parasitics. A last round repairs shift hold on the extraction and
+routes the block again. Against run 24c, func setup went from -0.412 ns
+(13 endpoints) to -0.028 ns (3 endpoints), shift hold is met, the three
+stagger pairs are met at both corners, and two SRAM write-data pins stay
+over their slew limit (six before).
 
-Slack, electrical and clocks stay open in `signoff/pending`, with the
-stagger of the project's own checks. Every other check of the command and
-of the project passes on run 24c. An RTL trial with a tap-weight copy for
-each part of the interpolator (run 26) placed worse than run 24 and was
-reverted.
+Slack, electrical and clocks stay open in `signoff/pending`, with the 95
+late clock pins of group 0 in the stagger of the project's own checks.
+Every other check of the command and of the project passes on run 24d.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -0.412 ns, TNS -2.84 ns (13 endpoints) at the slow corner, from `u_anchor.g_transport[0].transport[12]` into bank 0's `partial_high` bits of the interpolator's first multiplier stage, and from `u_seq.weight_row_select` into `u_regs.weight` (-0.200 ns, flow's extraction); typical +2.069 ns, fast +2.661 ns, shift met at every corner | sign-off, run 24c |
-| Hold | met at both corners | not met in shift only: -0.041 ns at fast on 4 endpoints (`scan_in[11]` and `scan_in[3]` into chain heads, `pt_in[6]` into `u_pass.stage1`, `sym_valid`); func met at every corner | sign-off, run 24c |
+| Core clock | 137.5 MHz (7.2727 ns) | not met: func setup WNS -0.028 ns, TNS -0.071 ns (3 endpoints) at the slow corner, from `u_anchor.g_transport[0].transport[9]` and `[20]` (group 1) into bank 0's `partial_high` and `partial_low` bits of the interpolator's first multiplier stage (group 0), with the launch clock 0.40 ns after the capture clock; typical +2.040 ns, fast +2.679 ns, shift met at every corner | sign-off, run 24d |
+| Hold | met at both corners | met in both modes at every corner: worst +0.001 ns in shift at fast (`sym_valid` into `u_sym_buf.frame_error`), +0.050 ns in func at fast | sign-off, run 24d |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 43,429 at synthesis with buffers, 34,915 logic cells after routing; standard-cell area 871,547 um2 after routing | sign-off, run 24c |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.5% at the start of placement | `make floorplan-final`, run 24c |
-| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 24c |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 24c |
-| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 24c |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: G1 to G2 1.368 ns apart at nominal offsets (1.15 to 1.35 required; G0 to G1 1.176 ns and G2 to G3 1.201 ns met), and 95 clock pins of group 0 lie more than 0.4 ns from its mean, worst +0.496 ns (`u_mbist.anchor_compare[0..1]`, the BIST compare registers of anchor banks 0 and 1); fast passes (1.214 to 1.303 ns apart); APB within 0.07 ns of group 3 at slow | `make stagger`, run 24c |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.782 ns at slow (group 0's clock gates); hold +0.113 ns at fast (group 3) | `make scan-enable`, run 24c |
-| Capture hold | no miss with aligned scan clocks | met at both corners | `make capture-hold`, run 24c |
-| Routing | no overflow, no DRC | global route 0 GCells over in the route stage, detailed route 0 violations after the ECO, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 24c |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.59% VDD, 0.70% VSS at 104.1 mW over the workload's peak window (limit 1.6%); shift 1.29% VDD, 1.22% VSS at 1.25 x 145.8 mW from the ten taps | sign-off and `make shift-ir`, run 24c |
-| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | not met: clock-pin slew 155.9 ps at typical on 2 of 5247 pins (`u_mbist.fail_macro`, 215 um below their leaf buffer); port-register skew within each clock's limit in both modes at every corner (core_clk 0.369 ns at slow, limit 0.5) | sign-off, run 24c |
-| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 6 SRAM write-data pins over the macro's slew limit at slow (worst bank 3 `A_DIN[7]`, 0.695 ns against 0.595); capacitance and fanout met; every switching port buffered | sign-off, run 24c |
-| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24c |
-| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24c; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 104.1 mW over the peak window, 74.8 mW over the whole workload (72%) | `make power-average`, run 24c |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24c `SIGNOFF FAIL vpc_slice (not signed off): 26 passed; failed: clocks; open: slack, electrical` (clocks failed on the slew of two pins, now listed in `signoff/pending`); release 1.0 on run 17 | sign-off, run 24c |
+| Cells | about 31,000 | 43,429 at synthesis with buffers, 34,915 logic cells after routing; standard-cell area 874,370 um2 after routing | sign-off, run 24d |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.5% at the start of placement | `make floorplan-final`, run 24d |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 24d |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 24d |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 24d |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | not met at slow: 95 clock pins of group 0 lie more than 0.4 ns from its mean, worst +0.503 ns (`u_mbist.anchor_compare[0..1]`, the BIST compare registers of anchor banks 0 and 1); the means are met at both corners (slow 1.234, 1.326 and 1.221 ns apart at nominal offsets, fast 1.248 to 1.290 ns); APB within 0.06 ns of group 3 | `make stagger`, run 24d |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.398 ns at slow (group 0's flops); hold +0.125 ns at fast (group 3) | `make scan-enable`, run 24d |
+| Capture hold | no miss with aligned scan clocks | met at both corners (worst +0.068 ns at fast) | `make capture-hold`, run 24d |
+| Routing | no overflow, no DRC | global route 0 GCells over in the route stage, detailed route 0 violations after the ECO, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 24d |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.58% VDD, 0.70% VSS at 104.2 mW over the workload's peak window (limit 1.6%); shift 1.30% VDD, 1.22% VSS at 1.25 x 146.0 mW from the ten taps | sign-off and `make shift-ir`, run 24d |
+| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | not met: clock-pin slew 162.2 ps at typical on 2 of 5247 pins (`u_mbist.fail_macro[0..1]`, 290 and 370 um from the buffer that drives them); port-register skew within each clock's limit in both modes at every corner (core_clk 0.353 ns at slow, limit 0.5) | sign-off, run 24d |
+| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | not met: 2 SRAM write-data pins over the macro's slew limit at slow (bank 0 `A_DIN[54]` of both copies, 0.6125 ns against 0.5952); capacitance and fanout met; every switching port buffered | sign-off, run 24d |
+| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24d |
+| Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24d; `runs/test_work.rst` |
+| Power without the peak window | compared with the window's | 104.2 mW over the peak window, 74.9 mW over the whole workload (72%) | `make power-average`, run 24d |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not yet: run 24d `SIGNOFF OPEN vpc_slice (not signed off): 26 passed; open: slack, clocks, electrical`; release 1.0 on run 17 | sign-off, run 24d |
 
 The RTL is frozen at commit bb7d0ea and changed four times since, at
 commits c43473b, e364de8, 188308b and 7cf9788, for reasons from the sign-off
