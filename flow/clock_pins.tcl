@@ -40,8 +40,10 @@ foreach net [$block getNets] {
 }
 
 # Where every net of the family is full, the far registers of one net get a
-# buffer of their own beside its driver, so that a strong edge runs the long
-# wire to them alone.
+# buffer of their own at their centre, one buffer for each cluster of them
+# within 100 um, so that a strong edge drives the short wires to them. In run
+# 24d such a buffer stood beside the leaf and still drove 290 and 370 um to
+# u_mbist.fail_macro[0] and [1], which slewed at 162 ps at typical.
 set moved 0
 set kept {}
 foreach entry $far {
@@ -65,15 +67,34 @@ foreach entry $far {
   }
 }
 
+set cluster_reach [expr {100.0 * $dbu}]
 set buffered 0
 dict for {net_name iterms} $kept {
-  set loads [lmap pin [get_pins -of_objects [get_nets $net_name]] {
-    expr {[sta::sta_to_db_pin $pin] in $iterms ? $pin : [continue]}
-  }]
-  set driver [[driver_iterm [$block findNet $net_name]] getInst]
-  lassign [$driver getLocation] dx dy
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads \
-    -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] -buffer_name clock_far_buffer
-  incr buffered
+  set clusters {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set index 0
+    set joined 0
+    foreach cluster $clusters {
+      lassign [[[lindex $cluster 0] getInst] getLocation] cx cy
+      if {abs($x - $cx) + abs($y - $cy) <= $cluster_reach} {
+        lset clusters $index [concat $cluster [list $iterm]]
+        set joined 1
+        break
+      }
+      incr index
+    }
+    if {!$joined} {
+      lappend clusters [list $iterm]
+    }
+  }
+  foreach cluster $clusters {
+    set loads [lmap pin [get_pins -of_objects [get_nets $net_name]] {
+      expr {[sta::sta_to_db_pin $pin] in $cluster ? $pin : [continue]}
+    }]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads \
+      -location [location_of $cluster] -buffer_name clock_far_buffer
+    incr buffered
+  }
 }
 puts "Far clock pins: [llength $far], moved $moved, buffered behind $buffered new buffers"

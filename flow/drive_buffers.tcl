@@ -9,8 +9,11 @@
 # over the net. A driver next to its loads is left, because there the slew
 # comes from the gate's own load and a buffer would only add a stage. Hold
 # delay cells and clock gates are left too.
+# The last reroute moved run 24d's worst path by 0.13 ns, where the
+# transport register and the buf_2 after it slewed at 0.38 and 0.44 ns, so
+# the limit is 0.35 ns.
 set drive_margin 0.3
-set drive_slew 0.5
+set drive_slew 0.35
 set drive_span 60.0
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,6 +32,22 @@ proc net_span {net} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+proc note_driver {pin slew slack} {
+  upvar drivers drivers
+  set name [get_full_name $pin]
+  if {[dict exists $drivers $name]} {
+    return
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set master [[$iterm getInst] getMaster]
+  if {[$net getBTermCount] || [$net getSigType] eq "CLOCK" || [$master isBlock]
+      || [string match sg13g2_dlygate* [$master getName]] || [string match sg13g2_slgcp* [$master getName]]} {
+    return
+  }
+  dict set drivers $name [list $iterm $slew $slack]
+}
+
 set drivers {}
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $drive_margin] {
@@ -37,18 +56,38 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
     if {[get_property $pin direction] ne "output" || [get_ports -quiet [get_full_name $pin]] ne ""} {
       continue
     }
-    set name [get_full_name $pin]
-    if {[dict exists $drivers $name] || [get_property $pin slew_max] < $drive_slew} {
-      continue
+    if {[get_property $pin slew_max] >= $drive_slew} {
+      note_driver $pin [get_property $pin slew_max] [get_property $path slack]
     }
-    set iterm [sta::sta_to_db_pin $pin]
+  }
+}
+
+# SRAM inputs
+# The SRAMs' data inputs allow 0.595 ns at slow. Run 24d's reroute took
+# bank 0's A_DIN[54] from under the design repair's margin to 0.612 ns,
+# behind a buf_2 with eight macro pins, so the driver of every macro input
+# that slews over two thirds of that is treated alike, whatever its slack.
+set macro_slew 0.4
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    set master [[$iterm getInst] getMaster]
-    if {[$net getBTermCount] || [$net getSigType] eq "CLOCK" || [$master isBlock]
-        || [string match sg13g2_dlygate* [$master getName]] || [string match sg13g2_slgcp* [$master getName]]} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    dict set drivers $name [list $iterm [get_property $pin slew_max] [get_property $path slack]]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      utl::error FLW 930 "No timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew < $macro_slew} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      note_driver $driver $slew [get_property $pin slack_max]
+    }
   }
 }
 

@@ -110,11 +110,20 @@ if {$mode eq "func"} {
 # the group means and the worst paths again (run 24c: stagger from 0.062 to
 # 0.118 ns, setup from -0.090 to -0.412 ns).
 if {$mode eq "trim"} {
+  source $::env(FLOW_SCRIPTS)/clock_branches.tcl
   source $::env(FLOW_SCRIPTS)/clock_pins.tcl
   source $::env(FLOW_SCRIPTS)/clock_trim.tcl
+  # The design repair's new nets have no extracted wire, so its buffers look
+  # stronger than they will be once routed. A sg13g2_buf_2 that it gave eight
+  # of bank 0's write-data pins in run 24d slewed at 0.612 ns after the
+  # reroute (limit 0.595 ns), so this round buffers with sg13g2_buf_4 and up.
+  # With sg13g2_buf_2 barred, the repair took delay cells for its fan-out
+  # buffers, so those are barred here as well.
+  set_dont_use [get_lib_cells {*/sg13g2_buf_2 */sg13g2_dlygate*}]
   set ::setup_repair_args {-setup_margin 0.1}
   source $::env(FLOW_SCRIPTS)/repair_func.tcl
   set ::setup_repair_args {}
+  unset_dont_use [get_lib_cells {*/sg13g2_buf_2 */sg13g2_dlygate*}]
   source $::env(FLOW_SCRIPTS)/drive_buffers.tcl
 }
 if {$mode eq "clock"} {

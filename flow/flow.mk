@@ -142,7 +142,7 @@ final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
     $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl repair_func.tcl fill.tcl clock_trim.tcl clock_trees.tcl scan_groups.tcl \
-      capture_moves.tcl drive_buffers.tcl clock_pins.tcl) \
+      capture_moves.tcl drive_buffers.tcl clock_pins.tcl clock_branches.tcl) \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $(addprefix $(FLOW_RESULTS)/,5_4_eco_clock.odb 5_5_eco_capture.odb 5_6_eco_shift.odb 5_7_eco_func.odb \
 	  5_8_eco_trim.odb 6_1_fill.odb) $@
