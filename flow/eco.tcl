@@ -28,8 +28,16 @@ if {$mode eq "capture"} {
 } elseif {$mode eq "shift"} {
   read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
   # Padding sym_valid here would spend its functional budget at the input
-  # clock gate, as in the tree stage's shift round.
-  set_false_path -hold -from [get_ports {sym_valid sym_first}]
+  # clock gate, as in the tree stage's shift round. The last round leaves out
+  # only the paths into clock gate enables, because run 24e's sign-off found
+  # u_sym_buf.frame_error 0.003 ns short behind sym_valid at fast, after
+  # every earlier round had left that path alone.
+  if {$route eq "fresh"} {
+    set_false_path -hold -from [get_ports {sym_valid sym_first}] \
+      -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] -filter "lib_pin_name == GATE"]
+  } else {
+    set_false_path -hold -from [get_ports {sym_valid sym_first}]
+  }
 } else {
   read_sdc $::env(FLOW_SDC)
 }
