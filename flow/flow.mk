@@ -133,11 +133,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # FINAL DATABASE AND GDS
 final: $(FLOW_RESULTS)/6_final.gds $(call stage_reports,6_final) $(FLOW_REPORTS)/6_final.png
 
-# The last fixes are an ECO on the routed database, in six rounds: the
+# The last fixes are an ECO on the routed database, in seven rounds: the
 # trees' root delays, hold in capture, hold in shift, then setup and hold in
 # func, with one detailed route for all four where any round changed the
-# netlist. Two more rounds then trim the roots and repair setup, and repair
-# hold in shift, on the new routes, and route every net again.
+# netlist. Three more rounds then trim the trees and repair setup, repair
+# hold in capture and in shift on the new routes, and route every net again.
 # Its result takes the place of the fill stage's database.
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
@@ -145,7 +145,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
       capture_moves.tcl drive_buffers.tcl clock_pins.tcl clock_branches.tcl) \
     $(FLOW_DIR)/supply_taps.tcl $(FLOW_PROJECT)/constraints/capture.sdc $(FLOW_PROJECT)/constraints/shift.sdc
 	rm -f $(addprefix $(FLOW_RESULTS)/,5_4_eco_clock.odb 5_5_eco_capture.odb 5_6_eco_shift.odb 5_7_eco_func.odb \
-	  5_8_eco_trim.odb 6_1_fill.odb) $@
+	  5_8_eco_trim.odb 5_8_eco_capture.odb 6_1_fill.odb) $@
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STAGE=route ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_clock
 	test -f $(FLOW_RESULTS)/5_4_eco_clock.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_4_eco_clock ECO_OUTPUT=5_5_eco_capture
@@ -156,7 +156,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb \
 	test -f $(FLOW_RESULTS)/5_7_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_trim ECO_STAGE=route ECO_MODE=trim ECO_INPUT=5_7_eco_func ECO_OUTPUT=5_8_eco_trim
 	test -f $(FLOW_RESULTS)/5_8_eco_trim.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_hold ECO_STAGE=route ECO_MODE=shift ECO_ROUTE=fresh ECO_INPUT=5_8_eco_trim ECO_OUTPUT=6_1_fill
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_capture ECO_STAGE=route ECO_MODE=capture ECO_INPUT=5_8_eco_trim ECO_OUTPUT=5_8_eco_capture
+	test -f $(FLOW_RESULTS)/5_8_eco_capture.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_9_eco_hold ECO_STAGE=route ECO_MODE=shift ECO_ROUTE=fresh ECO_INPUT=5_8_eco_capture ECO_OUTPUT=6_1_fill
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $@
