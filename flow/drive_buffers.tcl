@@ -10,10 +10,11 @@
 # comes from the gate's own load and a buffer would only add a stage. Hold
 # delay cells and clock gates are left too.
 # The last reroute moved run 24d's worst path by 0.13 ns, where the
-# transport register and the buf_2 after it slewed at 0.38 and 0.44 ns, so
-# the limit is 0.35 ns.
+# transport register and the buf_2 after it slewed at 0.38 and 0.44 ns, and
+# in run 24g a buf_2 behind transport[12] drove 101 fF at 0.33 ns, so the
+# limit is 0.3 ns.
 set drive_margin 0.3
-set drive_slew 0.35
+set drive_slew 0.3
 set drive_span 60.0
 set dbu [$block getDbUnitsPerMicron]
 
