@@ -407,10 +407,10 @@ macro faces a channel of logic and no vertical route crosses a macro.
   afresh. Buffers inserted there went in around the weight table, where the
   routes are full, and the incremental route that followed laid a two-pin
   net of 250 um along 3.9 mm of guides (run 20, -7.635 ns).
-- The last fixes are an ECO on the routed database, in six rounds on
+- The last fixes are an ECO on the routed database, in seven rounds on
   extracted parasitics: the trees' root delays, hold in capture, hold in
-  shift, setup and hold in func, then a trim round and shift hold again
-  after the functional round's reroute. The clock round measures the group
+  shift, setup and hold in func, then a trim round, capture hold and shift
+  hold again after the functional round's reroute. The clock round measures the group
   means in both modes at both corners on the routed wires and gives each
   root up to three more delay steps, because the means drift apart between
   the tree stage and routing (run 24: group 0 0.07 ns after group 1 at the
@@ -435,18 +435,35 @@ macro faces a channel of logic and no vertical route crosses a macro.
 - The functional round's reroute moves the group means and the worst paths
   again (run 24c: group spread 0.062 ns after the clock round, 0.118 ns at
   sign-off, setup -0.090 ns after the repair, -0.412 ns at sign-off). So a
-  trim round follows on the new extraction. It gives each register more
-  than 200 um from the cell that drives its clock a nearer net of its
-  family, or a buffer of its own beside that driver where every such net
-  has eight loads, trims the roots again, repairs setup by sizing to a
-  0.1 ns margin, and then treats every driver on a path within 0.3 ns whose
-  output slews over 0.5 ns: a stronger size of its own kind where the
-  library has one, otherwise a buffer beside it when its net spans more
-  than 60 um. The resizer cannot do the last part itself on extracted
-  parasitics, where every buffering move fails (RSZ-0075). The last round
-  repairs shift hold on the extraction and routes every net afresh. On
-  run 24's database the two rounds took func setup at sign-off from
-  -0.412 ns to -0.028 ns and met shift hold (run 24d).
+  trim round follows on the new extraction. A channel's clock enters by a
+  mouth buffer and a spine buffer, two stages more than a leaf beside the
+  tree, so a channel branch whose registers lie more than 0.3 ns after their
+  group's mean (shift, slow) is hung up to two levels higher in the tree,
+  with sg13g2_buf_16 at its mouth and spine (run 24d: bank 0's BIST compare
+  registers at +0.50 ns against the stagger's 0.4 ns). A branch whose
+  registers lie late on average and launch a path within 0.1 ns of a setup
+  miss goes up one level too, where the paths that it captures keep 0.5 ns
+  (runs 24f and 24g: bank 0's transport registers, 0.14 ns after group 1's
+  mean, launched the only misses into group 0's first multiplier stage).
+  Each register more than 200 um from the cell that drives its clock gets a
+  nearer net of its family, or, where every such net has eight loads, a
+  buffer of its own at the centre of the far registers within 100 um of
+  each other. The round
+  then trims the roots again and repairs design rules and setup by sizing
+  to a 0.1 ns margin, with no buffer below sg13g2_buf_4, because the
+  repair's new nets have no extracted wire and a sg13g2_buf_2 that it gave
+  eight SRAM write-data pins slewed over the macro's limit once routed (run
+  24d). Last it treats every driver on a path within 0.3 ns whose output
+  slews over 0.3 ns, and every driver of an SRAM input that slews over
+  0.4 ns: a stronger size of its own kind where the library has one,
+  otherwise a buffer beside it when its net spans more than 60 um. The
+  resizer cannot do that part itself on extracted parasitics, where every
+  buffering move fails (RSZ-0075). Because the trim round moves clocks, a
+  capture hold round follows it (run 24e: two fail flags of the BIST 0.013 ns
+  short at fast). The last round repairs shift hold on the extraction and
+  routes every net afresh. Its repair leaves out only the paths from
+  ``sym_valid`` and ``sym_first`` into clock gate enables, where the earlier
+  shift rounds leave out every path from them.
 - After the tree, setup is repaired with 0.4 ns of margin, because run 13c's
   routed database read its worst path 0.46 ns worse on global routes than on
   placement parasitics. The repair's chained rebuffer cells are then removed

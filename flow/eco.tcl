@@ -249,9 +249,9 @@ global_connect
 
 # ROUTE
 # The clock, capture and shift rounds only prepare, and the functional round
-# routes what all four left unwired. The trim round prepares too, and the
-# last shift round routes every net again. Fill goes in last, so that antenna
-# diodes can still be placed.
+# routes what all four left unwired. The trim round and the capture round
+# after it prepare too, and the last shift round routes every net again.
+# Fill goes in last, so that antenna diodes can still be placed.
 if {$reroute} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

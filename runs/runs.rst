@@ -349,6 +349,51 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 0 (ECO)
      - 874,370
+   * - 24e
+     - e806b6d on run 24c's functional round
+     - final database after the six-round ECO, signed off
+     - +0.022
+     - 0
+     - -0.003 (shift)
+     - 0
+     - 0 (ECO)
+     - 874,530
+   * - 24f
+     - 68fb67c on run 24e's trim round
+     - final database, flow report only
+     - -0.024
+     - -0.02
+     - +0.035 (shift)
+     - 0
+     - 0 (ECO)
+     - -
+   * - 24g
+     - 83f5424 on run 24e's trim round
+     - final database, flow report only
+     - -0.030
+     - -0.04
+     - -
+     - 0
+     - 0 (ECO)
+     - -
+   * - 24h
+     - 646fc14 on run 24c's functional round
+     - final database, flow report only
+     - +0.069
+     - 0
+     - +0.038 (shift)
+     - 0
+     - 0 (ECO)
+     - -
+   * - 24i
+     - 772e856 on run 24c's functional round
+     - final database after the seven-round ECO, signed off
+     - +0.088
+     - 0
+     - +0.033 (shift)
+     - 0
+     - 0 (ECO)
+     - 874,766
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -365,6 +410,7 @@ ahead of detailed routing), ``24_weight_select.rst`` (runs 24 to 25, the
 one-hot weight selects, clock pins on trunk nets and the placement weights),
 ``26_eco_rounds.rst`` (runs 26 and 24c, the reverted tap-weight copies, the
 ECO's clock round and capture-register moves), ``24d_trim_round.rst`` (run
-24d, the rounds after the functional reroute). ``test_work.rst`` records the macro
+24d, the rounds after the functional reroute), ``24e_channel_branches.rst``
+(runs 24e to 24g, the late channel branches and the last misses). ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.
