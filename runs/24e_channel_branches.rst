@@ -233,7 +233,7 @@ antenna rounds.
      - +0.038
      - +0.032
 
-The transport registers no longer lead: the worst path now starts at the
+The worst path no longer starts at the transport registers but at the
 weight taps. Run 24i had the larger margin and was signed off.
 
 Sign-off of run 24i
