@@ -1,7 +1,7 @@
 vpc_slice integration notes
 ===========================
 
-.. |run| replace:: run 17
+.. |run| replace:: run 27
 
 ``vpc_slice`` is delivered as a flat hard block of 2,552.64 x 1,288.98 um with
 12 SRAM macros, signal routing on Metal1 to Metal5 and its own power grid up to
@@ -10,10 +10,10 @@ described here, and can rely on the behaviour at the ports given in Interface
 of vpc_slice.
 
 Measured figures in these notes come from |run| and name it. Its database
-was built at commit cf7887f with the ECO of commit e5d495c, and release 1.0
-hands off its views from commit 2bd0a07. The block is not signed off: the
-release run's verdict is SIGNOFF FAIL on slack and electrical, and the misses
-that concern the chip are listed under "Open items" below.
+was built by ``make signoff`` from an empty build folder at commit 7e4a4ee,
+ECO included, and release 2.0 hands off its views. The block is signed off
+at both corners in both modes, and the margins that concern the chip are
+listed under "Small margins" below.
 
 Clocks
 ------
@@ -39,8 +39,8 @@ Clocks
 
 The block balances its own trees. The chip's trees must allow for the
 insertion delay that the Liberty views give as the minimum and maximum clock
-tree path of each clock port. For ``core_clk`` it is 2.20 to 3.21 ns at the
-slow corner and 0.96 to 1.39 ns at the fast corner (|run|).
+tree path of each clock port. For ``core_clk`` it is 2.56 to 3.20 ns at the
+slow corner and 1.12 to 1.42 ns at the fast corner (|run|).
 
 Shift clocks
 ~~~~~~~~~~~~
@@ -55,11 +55,11 @@ the offset across corners.
 Inside the block the group means are to stay within 0.1 ns of each other
 and every clock pin within 0.4 ns of its group's mean. Together with the
 chip's 0.15 ns this gives 1.0 to 1.5 ns between adjacent groups at the flops.
-In |run| the group means lie 1.203 to 1.292 ns apart at the fast corner at
-nominal offsets, which holds over the whole tolerance. At the slow corner
-they lie 1.132 to 1.340 ns apart, and groups 0 and 1 come 0.982 ns apart at
-the chip's worst offset, so that pair and the 0.4 ns pin limit are not met
-yet (see "Open items").
+In |run| the group means lie 1.237 to 1.320 ns apart at the slow corner and
+1.252 to 1.264 ns apart at the fast corner at nominal offsets. At the chip's
+worst offsets they come 1.087 to 1.470 ns apart at the slow corner, so the
+window holds over the whole tolerance. Every clock pin lies within 0.374 ns
+of its group's mean.
 
 The shift timing, the stagger check and the shift IR figure hold only for
 offsets of 1.25 +/- 0.15 ns. Outside that range:
@@ -107,9 +107,9 @@ Test control
   only while every clock is stopped.
 - ``scan_en`` must be low whenever ``test_mode`` is low. In a scan session it
   is launched on ``scan_clk[3]`` with an 8 ns budget and switches between
-  shift and capture. Its tree reaches every scan flop with +0.437 ns of
-  setup slack at the slow corner, and misses the clock gates of group 0 by
-  0.093 ns there (|run|, see "Open items").
+  shift and capture. Its tree reaches every scan-enable pin with at least
+  +1.586 ns of setup slack at the slow corner (the clock gates of group 0)
+  and +0.122 ns of hold slack at the fast corner (|run|).
 - While ``test_mode`` is low the ``scan_in`` ports are ignored and the
   ``scan_out`` ports are held low.
 
@@ -128,15 +128,15 @@ ends in group 0, and no link runs from an earlier group into a later one.
    * - Item
      - Value (|run|)
    * - Chains
-     - 16, of 326 or 327 flops
+     - 16, of 327 to 329 flops
    * - Flops per group
-     - G0 1,292, G1 1,362, G2 1,296, G3 1,277 (APB flops counted in G3)
+     - G0 1,292, G1 1,362, G2 1,316, G3 1,277 (APB flops counted in G3)
    * - ``scan_in[15:0]``
      - Timed on ``scan_clk[3]``, 8 ns budget
    * - ``scan_out[15:0]``
      - Timed on ``scan_clk[0]``, 8 ns budget
    * - Shift length
-     - 327 shift cycles load or unload every chain
+     - 329 shift cycles load or unload every chain
 
 The chip connects each ``scan_in[i]`` and ``scan_out[i]`` pair to its test
 controller, one chain a pair. The gates are AND gates with ``test_mode`` and the
@@ -252,10 +252,9 @@ heavier load must be checked against the Liberty views.
 ``core_rst_n`` is bounded by one core period into its synchronizer instead of
 a budget. Hold budgets are 0 ns everywhere. The worst slack of every port
 group at both corners stands in the port budget reports of the hand-off
-(|run|: in functional mode at the slow corner ``pt_in`` misses setup by
-1.260 ns and every other group meets, ``sym_first`` with +0.143 ns the
-least; in shift at the fast corner ``scan_in`` misses hold by 0.063 ns,
-``sym_valid`` by 0.023 ns and ``pt_in`` by 0.003 ns).
+(|run|: every group meets in both modes. The least setup slack is
+``sym_valid`` with +0.206 ns in functional mode at the slow corner, and the
+least hold slack is ``pt_out`` with +0.034 ns in shift at the fast corner).
 
 Power
 -----
@@ -295,18 +294,18 @@ of the supply budget.
      - VDD drop
      - VSS drop
    * - Functional, typical corner
-     - 98.2 mW
-     - 0.545% at the peak, 0.68% at 1.25 x
-     - 0.724% at the peak, 0.91% at 1.25 x
+     - 104.3 mW
+     - 0.60% at the peak, 0.75% at 1.25 x
+     - 0.73% at the peak, 0.91% at 1.25 x
    * - Shift, slow corner
-     - 141.4 mW
-     - 1.36% at 1.25 x
-     - 1.28% at 1.25 x
+     - 146.1 mW
+     - 1.31% at 1.25 x
+     - 1.23% at 1.25 x
 
 The functional drops at 1.25 x are the measured ones scaled with the current.
-At 1.25 times the functional peak each rail carries about 102 mA, or about
-20 mA a tap if the taps share it evenly (estimate). The shift peak gives about
-164 mA a rail at 1.08 V, or 33 mA a tap (estimate).
+At 1.25 times the functional peak each rail carries about 109 mA, or about
+22 mA a tap if the taps share it evenly (estimate). The shift peak gives about
+169 mA a rail at 1.08 V, or 34 mA a tap (estimate).
 
 Hand-off views
 --------------
@@ -389,25 +388,18 @@ abstract's pins leave their edges or taps, and when the netlist, the LEF,
 the six Liberty views and the three SPEFs disagree on the ports or their
 directions.
 
-Open items
-----------
+Small margins
+-------------
 
-These misses of |run| concern the chip:
+These margins of |run| are small enough that the chip should know them:
 
-- Functional setup at the slow corner is -5.469 ns inside the block (291
-  endpoints, -219.8 ns in all). The worst paths, from an APB request
-  register into the read data register and from the transport registers
-  into the interpolator, end on single-load nets that the ECO's reroute laid
-  with detours of over four times their length. Of the
-  port paths ``pt_in`` misses by 1.260 ns into the pass-through's first
-  stage. The electrical check counts 64 slew misses, the worst on the first
-  of those nets, and 15 capacitance misses.
-- Hold at the fast corner misses by up to 0.079 ns on scan links inside the
-  weight table, in both modes. In shift, ``scan_in[3]`` misses hold by
-  0.063 ns into its chain's head, ``sym_valid`` by 0.023 ns and ``pt_in[14]``
-  by 0.003 ns.
-- At the slow corner 40 clock pins lie more than 0.4 ns from their group's
-  mean (worst +0.577 ns, weight-table rows 0 and 1 in group 0), and groups 0
-  and 1 are 1.132 ns apart at nominal offsets.
-- ``scan_en`` reaches the clock gates of group 0 0.093 ns late at the slow
-  corner in shift.
+- Functional setup at the slow corner has +0.088 ns inside the block (from
+  the interpolator's weight taps into an anchor bank's partial product).
+  Each reroute of the block moved this path by a few tens of ps.
+- Capture hold with the four scan clocks aligned has +0.007 ns at the fast
+  corner, from group 0 into a BIST fail flag in group 3. The chip's capture
+  alignment of 0.15 ns is already counted in it.
+- Shift hold has +0.033 ns at the fast corner, and ``pt_out`` keeps +0.034 ns
+  of hold against its shift budget there.
+- At the slow corner group 1's earliest clock pin lies 0.374 ns before its
+  group's mean, against the limit of 0.4 ns.

@@ -394,6 +394,24 @@ area without macros. A dash means the stage was not reached.
      - 0
      - 0 (ECO)
      - 874,766
+   * - 27
+     - 7e4a4ee
+     - ``make signoff`` from a clean checkout, signed off
+     - +0.088
+     - 0
+     - +0.033 (shift)
+     - 0
+     - 0 (ECO)
+     - 874,766
+   * - release 2.0
+     - 7e4a4ee on run 27
+     - release run and hand-off (SIGNOFF PASS)
+     - +0.088
+     - 0
+     - +0.033 (shift)
+     - 0
+     - 0
+     - 874,766
 
 Records: ``01_first_synthesis.rst`` (the lane decision),
 ``02_first_placement.rst``, ``03_placement_grid_fix.rst``,
@@ -411,6 +429,8 @@ one-hot weight selects, clock pins on trunk nets and the placement weights),
 ``26_eco_rounds.rst`` (runs 26 and 24c, the reverted tap-weight copies, the
 ECO's clock round and capture-register moves), ``24d_trim_round.rst`` (run
 24d, the rounds after the functional reroute), ``24e_channel_branches.rst``
-(runs 24e to 24g, the late channel branches and the last misses). ``test_work.rst`` records the macro
+(runs 24e to 24i, the late channel branches and the last misses),
+``27_clean_signoff.rst`` (the sign-off from a clean checkout) and
+``release_2_0.rst``. ``test_work.rst`` records the macro
 rule check in the bench and the proofs of surviving mutants, with no flow
 run.

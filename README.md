@@ -10,7 +10,7 @@ symbol). It is built flat in IHP SG13G2 at 137.5 MHz with 12 SRAM macros
 APB3 register port on its own clock, and full scan in four staggered shift
 groups.
 
-![vpc_slice routed, run 24i](runs/24i_final.png)
+![vpc_slice routed, run 27 (the same layout as run 24i)](runs/24i_final.png)
 
 The specification is `doc/plan.rst` with the port and register detail in
 `doc/interface.rst`. `doc/integration.rst` lists what the chip must provide,
@@ -18,17 +18,12 @@ and `doc/design_review.rst` keeps the review findings.
 
 ## Status
 
-Run 24i gives `SIGNOFF PASS` with every project check passing, but the
-block is **not yet signed off** by the project's own rule, which asks for
-one `make signoff` from a clean checkout. Run 24i is run 24's routed
-database (`make route` from an empty build folder at commit 1eed363, whose
-RTL and flow up to routing equal this commit's) taken through the ECO's
-rounds one at a time: the clock, capture, shift and functional rounds at
-commit 9dd100e (whose rounds equal this commit's) and the trim, capture and
-last rounds at 772e856, then `make final`'s steps, the sign-off command with
-`--record` and the project's checks as `make signoff` runs them
-(`runs/24e_channel_branches.rst`). Release 1.0 still hands off run 17's
-database (`runs/release_1_0.rst`, `SIGNOFF FAIL`: slack, electrical).
+The block is signed off. Run 27, one `make signoff` from a clean checkout
+of commit 7e4a4ee with an empty build folder, gives `SIGNOFF PASS` and every
+project check passes (`runs/27_clean_signoff.rst`). Its databases equal run
+24i's byte for byte, from placement through every ECO round, so the figures
+below hold for both runs. Release 2.0 hands off run 27's database
+(`runs/release_2_0.rst`).
 
 The ECO has seven rounds. After the clock, capture hold, shift hold and
 functional rounds, a trim round works on the functional round's rerouted
@@ -43,25 +38,25 @@ slew and SRAM write-data slew misses are gone. No item is pending, so `signoff/p
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.2727 ns) | met: func setup WNS +0.088 ns at the slow corner (`u_interp.tap_weights[8]` into bank 0's `partial_low[16]`), +1.789 ns at typical, +2.649 ns at fast; shift +1.103 ns at slow | sign-off, run 24i |
-| Hold | met at both corners | met in both modes at every corner: worst +0.033 ns in shift at fast, +0.057 ns in func at fast | sign-off, run 24i |
+| Core clock | 137.5 MHz (7.2727 ns) | met: func setup WNS +0.088 ns at the slow corner (`u_interp.tap_weights[8]` into bank 0's `partial_low[16]`), +1.789 ns at typical, +2.649 ns at fast; shift +1.103 ns at slow | sign-off, run 27 |
+| Hold | met at both corners | met in both modes at every corner: worst +0.033 ns in shift at fast, +0.057 ns in func at fast | sign-off, run 27 |
 | Throughput | 2,048 cycles a symbol at most | 2,048 (`FIGURE cycles_per_symbol`) | bench, `test=workload` |
-| Cells | about 31,000 | 43,429 at synthesis with buffers, 34,915 logic cells after routing; standard-cell area 874,766 um2 after routing | sign-off, run 24i |
-| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.5% at the start of placement | `make floorplan-final`, run 24i |
-| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 24i |
-| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 24i |
-| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 24i |
-| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | met at both corners: pairs 1.256, 1.237 and 1.320 ns apart at slow and 1.252 to 1.264 ns at fast (nominal offsets); every pin within 0.4 ns of its group's mean, nearest group 1 at -0.374 ns (slow); APB within 0.06 ns of group 3 | `make stagger`, run 24i |
-| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.586 ns at slow (group 0's clock gates); hold +0.122 ns at fast (group 3) | `make scan-enable`, run 24i |
-| Capture hold | no miss with aligned scan clocks | met at both corners (worst +0.007 ns at fast, group 0 into `u_mbist.fail_macro[1]`) | `make capture-hold`, run 24i |
-| Routing | no overflow, no DRC | global route 0 GCells over in the route stage, detailed route 0 violations after the ECO, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 24i |
-| Static IR drop | 2% per rail at 1.25 x peak | functional 0.60% VDD, 0.73% VSS at 104.3 mW over the workload's peak window (limit 1.6%); shift 1.31% VDD, 1.23% VSS at 1.25 x 146.1 mW from the ten taps | sign-off and `make shift-ir`, run 24i |
-| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock-pin slew at most 134.0 ps at typical; port-register skew within each clock's limit in both modes at every corner (core_clk 0.309 ns at slow, limit 0.5) | sign-off, run 24i |
-| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | met: no slew, capacitance or fanout miss, the SRAM pins within their own limits, every switching port buffered | sign-off, run 24i |
-| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 24i |
+| Cells | about 31,000 | 43,429 at synthesis with buffers, 34,915 logic cells after routing; standard-cell area 874,766 um2 after routing | sign-off, run 27 |
+| Outline | near 2:1 at 52% | die 2,552.64 x 1,288.98 um, core 2,532.48 x 1,266.30 um (fixed at RTL freeze, given to the flow as numbers), 52.5% at the start of placement | `make floorplan-final`, run 27 |
+| Pin sides | symbol and APB north, output south, pass-through west to east | as required | `make floorplan-final`, run 27 |
+| Scan groups and chains | four groups and sixteen chains, each within 5% | groups 1292, 1362, 1316, 1277 flops (3.8% from their mean), chains of 327 to 329 flops, all from group 3 down to group 0; shift simulation of every chain passes on the final netlist | `make scan-check`, `make scan-shift`, run 27 |
+| Memory BIST | passes on the final netlist, fails with a stuck bit | as required | `make bist-netlist`, run 27 |
+| Shift stagger | group means within 0.1 ns, pins within 0.4 ns | met at both corners: pairs 1.256, 1.237 and 1.320 ns apart at slow and 1.252 to 1.264 ns at fast (nominal offsets); every pin within 0.4 ns of its group's mean, nearest group 1 at -0.374 ns (slow); APB within 0.06 ns of group 3 | `make stagger`, run 27 |
+| Scan enable | `scan_en` timed to every scan-enable pin in shift | met at both corners: worst setup +1.586 ns at slow (group 0's clock gates); hold +0.122 ns at fast (group 3) | `make scan-enable`, run 27 |
+| Capture hold | no miss with aligned scan clocks | met at both corners (worst +0.007 ns at fast, group 0 into `u_mbist.fail_macro[1]`) | `make capture-hold`, run 27 |
+| Routing | no overflow, no DRC | global route 0 GCells over in the route stage, detailed route 0 violations after the ECO, the kit's DRC deck clean, LVS passes, no antenna violation | sign-off, run 27 |
+| Static IR drop | 2% per rail at 1.25 x peak | functional 0.60% VDD, 0.73% VSS at 104.3 mW over the workload's peak window (limit 1.6%); shift 1.31% VDD, 1.23% VSS at 1.25 x 146.1 mW from the ten taps | sign-off and `make shift-ir`, run 27 |
+| Clock slew and skew | clock-pin slew 0.15 ns at typical, port register skew | met: clock-pin slew at most 134.0 ps at typical; port-register skew within each clock's limit in both modes at every corner (core_clk 0.309 ns at slow, limit 0.5) | sign-off, run 27 |
+| Electrical | Liberty and SDC slew, capacitance, fanout, a buffer at each port | met: no slew, capacitance or fanout miss, the SRAM pins within their own limits, every switching port buffered | sign-off, run 27 |
+| Crossings | both modes judged | func passes; shift holds `scan_en` at 1 and is taken as shift only | sign-off, run 27 |
 | Bench, coverage, mutants | bench passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 11 runs pass on RTL (100% lines and branches), the gate-level bench passes on the synthesized and final netlists (22 of 22 items), mutants 90% and 85% of control mutants; four survivors proved equivalent by `make formal` | sign-off, run 24i; `runs/test_work.rst` |
-| Power without the peak window | compared with the window's | 104.3 mW over the peak window, 75.0 mW over the whole workload (72%) | `make power-average`, run 24i |
-| Sign-off | SIGNOFF PASS in both modes at both corners | run 24i `SIGNOFF PASS vpc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing; not yet from one `make signoff` on a clean checkout; release 1.0 on run 17 | sign-off, run 24i |
+| Power without the peak window | compared with the window's | 104.3 mW over the peak window, 75.0 mW over the whole workload (72%) | `make power-average`, run 27 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | run 27 `SIGNOFF PASS vpc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults` from one `make signoff` on a clean checkout, with every project check passing; release 2.0 on run 27 | sign-off, run 27 |
 
 The RTL is frozen at commit bb7d0ea and changed four times since, at
 commits c43473b, e364de8, 188308b and 7cf9788, for reasons from the sign-off
