@@ -163,17 +163,18 @@ resets" section of Interface of vpc_slice.
    * - ``core_rst_n``
      - 100 ns
      - The macros' contents are undefined afterwards, so software reloads the
-       anchor tables and swaps before setting ``CTRL.RUN``. APB accesses are
-       refused while it is low and for up to 4 ``apb_clk`` periods after it
-       rises
+       anchor tables and swaps before setting ``CTRL.RUN``. Which APB
+       accesses around it are refused is given in the "APB register map"
+       section of Interface of vpc_slice
    * - ``apb_rst_n``
      - 60 ns
      - The core keeps running. An access that reached the core completes
 
-``apb_clk`` must run while ``core_rst_n`` is low, because the core reset's
-minimum length counts on the APB side seeing it through its synchronizer. At
-power-up both resets are asserted, and they may be released in either order. The pass-through has no reset and keeps flowing
-while the core is held in reset. In test mode both resets bypass the
+``apb_clk`` must run while ``core_rst_n`` is low, and may stop between accesses
+at other times. The core reset's minimum length counts on the APB side seeing
+the reset through its synchronizer. At power-up both resets are asserted, and
+they may be released in either order. The pass-through has no reset and keeps
+flowing while the core is held in reset. In test mode both resets bypass the
 synchronizers, so the tester holds them high while shifting.
 
 Data interfaces

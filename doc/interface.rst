@@ -133,8 +133,10 @@ The symbol buffer has two pairs of SRAMs, A and B, each holding one symbol of 12
 tone vectors. They are filled alternately, starting with A after reset, and read
 by the sequencer in the same order. A pair that is full or still being read
 cannot be filled, so ``sym_ready`` is low while the pair in turn for filling is
-full.
-``sym_ready`` is also low while the core is in reset and while memory BIST runs.
+full. A pair is emptied when the sequencer reads its tone 127 vector, 26 cycles
+before that tone's ``out_valid``. ``sym_ready`` is also low while the core is in
+reset and while memory BIST runs. It is high whenever none of these conditions
+holds.
 
 Each pair is filled by counting transfers. ``sym_first`` marks tone 0.
 
@@ -160,8 +162,8 @@ Each pair is filled by counting transfers. ``sym_first`` marks tone 0.
 
 The fill state is "waiting for tone 0" after a core reset and after a BIST
 start, so transfers are discarded until the next ``sym_first``. A transfer taken
-in the cycle in which a BIST start takes effect is discarded too. A pair is
-emptied once the sequencer has read its tone 127.
+in the cycle in which a BIST start takes effect is discarded too, and sets
+``ERROR.FRAME`` as the table gives for the fill state before the start.
 
 Output
 ------
@@ -170,23 +172,28 @@ While ``CTRL.RUN`` is set and the pair next in turn is full, the sequencer
 precodes that symbol, tone 0 to tone 127, one tone every sixteen cycles. Each tone
 leaves as a single-cycle ``out_valid`` pulse with ``out_tone`` and ``out_data``.
 Consecutive pulses within a symbol are exactly 16 cycles apart. If the next
-symbol is full by the time tone 127 has been read, its tone 0 follows tone 127
-after exactly 16 cycles, so a sustained stream takes 2,048 cycles a symbol.
-Otherwise the sequencer waits, ``ERROR.UNDERRUN`` is set, and the gap shows as
-missing ``out_valid`` pulses. The sequencer decides when it issues the last
-element of tone 127, 15 cycles before that tone's ``out_valid``. A next symbol
-whose last transfer comes 16 or more cycles before that ``out_valid`` therefore
-follows without a gap, and one whose last transfer comes after it follows with a
-gap. UNDERRUN is set only at the end of a symbol with RUN still set, never while
-the sequencer waits for its first symbol. The first pulse of a symbol follows the
-sequencer's start by a fixed pipeline latency of at most 32 cycles.
+symbol is full when the sequencer issues the last element of tone 127, 15 cycles
+before that tone's ``out_valid``, its tone 0 follows tone 127 after exactly 16
+cycles, so a sustained stream takes 2,048 cycles a symbol. Otherwise the
+sequencer waits, ``ERROR.UNDERRUN`` is set, and the gap shows as missing
+``out_valid`` pulses. A next symbol whose last transfer comes 16 or more cycles
+before tone 127's ``out_valid`` therefore follows without a gap, and any later
+one follows with a gap. UNDERRUN is set only at the end of a symbol with RUN
+still set, never while the sequencer waits for its first symbol.
+
+The first pulse of a symbol follows the sequencer's start by a fixed pipeline
+latency of at most 32 cycles. A waiting sequencer starts one cycle after the
+transfer that completes the next symbol, whose tone 0 leaves 32 cycles after
+that transfer, with no fixed spacing to the pulses before the gap.
 
 There is no backpressure. The receiver must take every ``out_valid``.
 ``out_valid`` is low while the core is in reset. ``out_tone`` and ``out_data``
 are undefined while ``out_valid`` is low.
 
 Clearing ``CTRL.RUN`` stops the sequencer at the next symbol boundary. The
-symbol in progress is finished and every one of its tones is sent.
+symbol in progress is finished and every one of its tones is sent. The sequencer
+samples RUN only at symbol boundaries, so RUN cleared and set again within a
+symbol does not stop it.
 
 Pass-through
 ------------
@@ -266,7 +273,9 @@ and 1, 1 for lines 2 and 3).
 The accesses below complete with ``apb_slverr`` high and have no effect. A read
 among them returns 0.
 
-- Any access while ``core_rst_n`` is low. An access that begins within 4
+- Any access that begins while ``core_rst_n`` is low, except that one beginning
+  within 4 ``apb_clk`` periods after ``apb_rst_n`` rises can be served if
+  ``core_rst_n`` rises before it completes. An access that begins within 4
   ``apb_clk`` periods after ``core_rst_n`` rises can be refused too, because the
   APB side sees the release through its synchronizer.
 - Any access to an address outside the map, and a write to ID or STATUS.
@@ -292,8 +301,9 @@ progress and the first anchor read of the next. A SWAP write that reaches the
 core in such a cycle takes effect in that cycle. ``STATUS.ACTIVE`` toggles when
 the swap takes effect, and ``SWAP_PENDING`` clears four cycles later, once the
 old copy's last word has left the capture registers. Every tone of a symbol
-therefore uses one copy. A second SWAP write while one is pending has no
-further effect.
+therefore uses one copy. A SWAP write that reaches the core before the pending
+swap takes effect has no further effect. One that reaches it later requests a
+new swap, even while ``SWAP_PENDING`` still reads 1.
 
 An anchor write that meets a swap cannot take place, because anchor accesses
 are refused while a swap is pending and the copies change only then. APB anchor
@@ -348,7 +358,7 @@ straight from its port.
      - Effect
    * - ``core_rst_n``
      - 100 ns (5 ``apb_clk`` periods)
-     - Every core register returns to its reset value, ``STATUS.ACTIVE`` selects copy 0, both symbol pairs are emptied, ``sym_ready`` and ``out_valid`` are low. The contents of all 12 macros become undefined, because a reset can cut an access in progress, so software reloads the tables and swaps before setting RUN. The APB port stays live and refuses accesses. The pass-through keeps flowing.
+     - Every core register returns to its reset value, ``STATUS.ACTIVE`` selects copy 0, both symbol pairs are emptied, ``sym_ready`` and ``out_valid`` are low. The contents of all 12 macros become undefined, because a reset can cut an access in progress, so software reloads the tables and swaps before setting RUN. The APB port stays live and refuses accesses as the APB register map section gives. The pass-through keeps flowing.
    * - ``apb_rst_n``
      - 60 ns (3 ``apb_clk`` periods)
      - The APB front end returns to idle with ``apb_ready`` low. The core finishes any access it has started, so a write that reached the core takes effect, and it drops its acknowledge once the request falls. Core registers, the datapath and the symbol port keep running.
@@ -357,7 +367,8 @@ The core minimum length comes from the APB side. It learns of a core reset throu
 a two-flop synchronizer on ``apb_clk`` and drops any outstanding request within
 four ``apb_clk`` edges, which must happen before the core leaves reset, so that the
 core never serves a stale request. The APB minimum covers its own two-flop
-synchronizers. Both resets may be asserted together, in either order.
+synchronizers. Both resets may be asserted together, in either order. A reset
+may be asserted again at any time after its release.
 
 An APB access that overlaps the start of a core reset can complete with
 ``apb_slverr`` high or low. Either way its effect is lost, since the reset clears
